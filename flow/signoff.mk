@@ -9,7 +9,8 @@ SIGNOFF_TILE_FLOW = tile-synth tile-floorplan tile-place tile-cts tile-grt tile-
 SIGNOFF_TILE_DEFINED := $(shell sed -n 's/^\(tile-[a-z-]*\):.*/\1/p' flow/tile.mk 2>/dev/null)
 SIGNOFF_TILE_STAGES = $(foreach stage,$(SIGNOFF_TILE_FLOW),$(filter $(stage),$(SIGNOFF_TILE_DEFINED)))
 
-OWN_CHECKS = own-vt-lane own-vt-tile own-scan-lane own-scan-tile own-fourstate own-flat-lane own-flat-tile
+OWN_CHECKS = own-vt-lane own-vt-tile own-scan-lane own-scan-tile own-fourstate own-flat-lane own-flat-tile \
+	own-floorplan-tile
 
 .PHONY: signoff own-checks own-checks-broken $(OWN_CHECKS)
 
@@ -37,6 +38,16 @@ own-flat-lane:
 
 own-flat-tile:
 	THREADS=$(OWN_THREADS) bash scripts/flat_timing.sh tile
+
+# channels, partition sides, pin orders, routing layers and outline of the final tile
+OWN_FLOORPLAN_OUT ?= build/own_checks/floorplan
+
+own-floorplan-tile:
+	rm -f $(OWN_FLOORPLAN_OUT)/tile_final.json
+	mkdir -p $(OWN_FLOORPLAN_OUT)
+	TILE_ODB=$(OWN_TILE_RESULTS)/6_final.odb FLOORPLAN_REPORT=$(OWN_FLOORPLAN_OUT)/tile_final.json \
+		openroad -no_init -threads 1 -exit scripts/tile_floorplan_report.tcl
+	python3 scripts/check_tile_floorplan.py --report $(OWN_FLOORPLAN_OUT)/tile_final.json
 
 # every own check runs, and any failure fails the target
 own-checks:
@@ -91,3 +102,5 @@ own-checks-broken:
 	! bash scripts/scan_shift.sh lane --break chain
 	! THREADS=$(OWN_THREADS) bash scripts/flat_timing.sh lane --break spef
 	! bash scripts/fourstate.sh --break reset
+	! python3 scripts/check_tile_floorplan.py --report tests/cases/check_tile_floorplan/channel_wide.json
+	! python3 scripts/check_tile_floorplan.py --report tests/cases/check_tile_floorplan/south_pin_swapped.json

@@ -11,21 +11,36 @@ from pathlib import Path
 EPSILON = 0.0015
 
 
-def read_settings(block_dir):
+def read_tcl(*files):
     tcl = tkinter.Tcl()
-    tcl.eval(f"source {{{block_dir / 'setup.tcl'}}}")
-    tcl.eval(f"source {{{block_dir / 'pin_order.tcl'}}}")
-    settings = {}
-    for name in tcl.eval("info vars ::lane::*").split():
-        settings[name.split("::")[-1]] = tcl.eval(f"set {name}")
-    settings["east_pins"] = list(tcl.splitlist(tcl.eval("set east_pins")))
-    settings["south_pins"] = list(tcl.splitlist(tcl.eval("set south_pins")))
+    for file in files:
+        tcl.eval(f"source {{{file}}}")
+    return tcl
+
+
+def tcl_namespace(tcl, namespace):
+    return {name.split("::")[-1]: tcl.eval(f"set {name}") for name in tcl.eval(f"info vars ::{namespace}::*").split()}
+
+
+def tcl_list(tcl, name):
+    return list(tcl.splitlist(tcl.eval(f"set {name}")))
+
+
+def read_make(path):
     make = {}
-    for line in (block_dir / "config.mk").read_text().splitlines():
+    for line in path.read_text().splitlines():
         match = re.match(r"^export\s+(\w+)\s*=\s*(.*?)\s*$", line)
         if match:
             make[match.group(1)] = match.group(2)
-    return settings, make
+    return make
+
+
+def read_settings(block_dir):
+    tcl = read_tcl(block_dir / "setup.tcl", block_dir / "pin_order.tcl")
+    settings = tcl_namespace(tcl, "lane")
+    settings["east_pins"] = tcl_list(tcl, "east_pins")
+    settings["south_pins"] = tcl_list(tcl, "south_pins")
+    return settings, read_make(block_dir / "config.mk")
 
 
 def layer_number(name):
@@ -43,6 +58,15 @@ class Checker:
             self.passes += 1
         else:
             self.failures.append(message)
+
+    def verdict(self, title):
+        for failure in self.failures:
+            print(f"FAIL: {failure}")
+        if self.failures:
+            print(f"{title} FAIL: {len(self.failures)} of {self.passes + len(self.failures)} items")
+            return 1
+        print(f"{title} PASS: {self.passes} items")
+        return 0
 
 
 def check_utilization(check, floorplan, settings):
@@ -218,13 +242,7 @@ def main():
     except (KeyError, TypeError, IndexError, ValueError) as error:
         print(f"FLOORPLAN CHECK ERROR: unreadable report ({error!r})")
         return 2
-    for failure in check.failures:
-        print(f"FAIL: {failure}")
-    if check.failures:
-        print(f"FLOORPLAN CHECK FAIL: {len(check.failures)} of {check.passes + len(check.failures)} items")
-        return 1
-    print(f"FLOORPLAN CHECK PASS: {check.passes} items")
-    return 0
+    return check.verdict("FLOORPLAN CHECK")
 
 
 if __name__ == "__main__":

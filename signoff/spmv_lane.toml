@@ -55,7 +55,7 @@ model = ["sim/fakeram_256x64.v"]
 [[extra_bench]]
 top = "spmv_lane_tb"
 files = ["tb/spmv_lane_tb.sv"]
-plusargs = ["+test=latency", "+test=replay128", "+test=xload", "+test=credits"]
+plusargs = ["+test=latency", "+test=replay128", "+test=xload", "+test=credits", "+test=lookahead"]
 
 # scan is stitched by the flow after synthesis
 [[inserted]]

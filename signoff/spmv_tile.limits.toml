@@ -63,3 +63,7 @@ load_ff = 10.0
 figure = "nonzeros_per_multiplier_cycle"
 value = "bench_nonzeros_per_cycle / bench_multipliers"
 min = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 76681

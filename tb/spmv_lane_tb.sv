@@ -284,6 +284,42 @@ module spmv_lane_tb;
     return (index * 4) & 2047;
   endfunction
 
+  function automatic int bank_column(int bank, int word);
+    return 8 * word + ((word & 7) ^ bank);
+  endfunction
+
+  // four positions per group, and a negative column leaves its position empty
+  task automatic add_placed_row(int row, int columns[$], logic signed [15:0] mantissas[$], bit first, bit last);
+    int groups;
+    longint total;
+    logic [GROUP_BITS-1:0] word;
+    groups = columns.size() / NONZEROS;
+    total = 0;
+    for (int g = 0; g < groups; g++) begin
+      word = '0;
+      word[1:0] = KIND_MATRIX;
+      word[12:2] = row[10:0];
+      if (g == groups - 1) begin
+        word[ROW_END_BIT] = 1'b1;
+        word[FIRST_BLOCK_BIT] = first;
+        word[LAST_BLOCK_BIT] = last;
+      end
+      for (int j = 0; j < NONZEROS; j++) begin
+        int column;
+        column = columns[NONZEROS * g + j];
+        if (column >= 0) begin
+          word[MASK_LSB + j] = 1'b1;
+          word[NONZERO_LSB + NONZERO_BITS * j +: 11] = column[10:0];
+          word[NONZERO_LSB + NONZERO_BITS * j + 11 +: 16] = mantissas[NONZEROS * g + j];
+          total += longint'(mantissas[NONZEROS * g + j]) * longint'(x_model[column]);
+        end
+      end
+      stream.push_back(word);
+    end
+    expected.push_back(result_word(total, row, first, last, 1'b0));
+    expected_row.push_back(row);
+  endtask
+
   // top side of the partition ports
   always @(posedge core_clk) begin
     cycle++;
@@ -722,6 +758,56 @@ module spmv_lane_tb;
     expect_count("word credits returned", credits_seen, words_sent);
   endtask
 
+  task automatic run_lookahead();
+    int index;
+    for (int q = 0; q < 32; q++) begin
+      add_random_xload(q);
+    end
+    wait_idle("x load");
+
+    // The first group has three nonzeros on one bank, which it holds for three
+    // cycles, and none in slot k. Slot k asks early for the next group's nonzero on
+    // that bank and waits, so the third cycle is a conflict cycle too. A group of
+    // the next row is not asked for early.
+    index = 0;
+    for (int same_row = 1; same_row >= 0; same_row--) begin
+      for (int slot = 0; slot < NONZEROS; slot++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          int bank;
+          int start;
+          int want;
+          string arrangement;
+          int columns[$];
+          logic signed [15:0] mantissas[$];
+          bank = (3 * slot + 5 * pass + same_row) % XBANKS;
+          for (int j = 0; j < 2 * NONZEROS; j++) begin
+            bit present;
+            present = (j < NONZEROS) ? (j != slot) : (j == NONZEROS + slot);
+            columns.push_back(present ? bank_column(bank, $urandom_range(0, 15)) : -1);
+            mantissas.push_back(random_mantissa());
+          end
+          start = conflict_cycles;
+          if (same_row == 1) begin
+            add_placed_row(lane_row(index), columns, mantissas, 1'b1, 1'b1);
+            arrangement = "one row";
+            want = 3;
+          end else begin
+            add_placed_row(lane_row(index), columns[0:NONZEROS-1], mantissas[0:NONZEROS-1], 1'b1, 1'b1);
+            add_placed_row(lane_row(index + 1), columns[NONZEROS:2*NONZEROS-1], mantissas[NONZEROS:2*NONZEROS-1],
+                           1'b1, 1'b1);
+            arrangement = "next row";
+            want = 2;
+          end
+          index += 2;
+          wait_idle($sformatf("slot %0d on bank %0d", slot, bank));
+          expect_count($sformatf("conflict cycles, slot %0d on bank %0d, %s", slot, bank, arrangement),
+                       conflict_cycles - start, want);
+        end
+      end
+    end
+    expect_count("replays", replay_pulses, 0);
+  endtask
+
   initial begin
     errors = 0;
     cycle = 0;
@@ -755,6 +841,7 @@ module spmv_lane_tb;
       "replay128": run_replay128();
       "xload": run_xload();
       "credits": run_credits();
+      "lookahead": run_lookahead();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
