@@ -6,6 +6,8 @@ PYTHON ?= python3
 -include flow/flow.mk
 -include flow/tile.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
+-include flow/eco.mk
 
 lock:
 	signoff lock

@@ -102,6 +102,25 @@ only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the
 asap7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
 Python 3 and, for `make model` only, Debian's `rumur`.
 
+`.ci/run` first installs, with `apt-get install -y` as root, the Debian package of
+each command or module below that is missing, and stops if anything is still
+missing after that. Icarus and Verilator already on `PATH` from elsewhere are
+used as they are. The project imports no Python package beyond the standard
+library and Tk, so nothing comes from pip.
+
+| Needed | Debian package | Used by |
+|---|---|---|
+| `iverilog`, `vvp` | `iverilog` | four-state simulation, scan shift |
+| `verilator` (with `g++` and `make`) | `verilator`, `g++`, `make` | the benches in sign-off |
+| `tkinter` | `python3-tk` (for Debian's `python3` only) | `scripts/check_floorplan.py`, `scripts/check_tile_floorplan.py` |
+| `python3` 3.11 or later (`tomllib`) | `python3` | scripts and model tests |
+| `time` | `time` | the flow's stage timing |
+| `tclsh` | `tcl` | `make handoff` only, not installed by CI |
+| `rumur` | `rumur` | `make model` only, not installed by CI |
+
+`signoff`, OpenROAD, Yosys with `read_slang` and OpenROAD-flow-scripts have no
+Debian package and must be installed on the machine.
+
 ## Use
 
 The test command is `bash .ci/run`. It runs lock, design and bench of both levels,
