@@ -389,7 +389,8 @@ count to N, replacing what was left of an earlier count. While the count is not 
 each residue check in that partition is forced to fail and the count falls by
 one. A failed row is replayed, and the replay is checked again, so N = 1 gives one
 replay and a correct result with the replayed bit. In this release a row that
-fails again is replayed again, so N = 2 gives two replays of one row.
+fails again is replayed again, so N = 2 gives two replays of one row, where the
+ECO release stops after one (see the uncorrectable-row change).
 
 Target 4 sets the accumulator's count. While it is not 0, each last-block check at
 the top compares against a wrong residue, so the row leaves with the
@@ -588,3 +589,130 @@ clocks, and none ends on the first stage of a synchronizer. In shift mode
 ``scan_en`` and ``scan_mode`` are 1. Chains invert data where the scan flip-flop
 has only an inverting output, so a shift test compares against the chain's
 recorded polarity.
+
+Uncorrectable-row change
+------------------------
+
+The partition's ECO release changes what happens to a row that fails its residue
+check twice. The frozen release, as described in the sections above, replays such
+a row again and again until a check passes. With the uncorrectable-row change, a
+row whose check fails a second time is not replayed again. It is sent once, with
+the uncorrectable bit set, and the rows behind it go on as if it had passed. A
+lasting fault, which held the frozen release in replay indefinitely, therefore
+costs one replay for each row that it touches. The change lies in the partition
+alone. The tile's RTL, its register map and the ID
+register are the same in both releases, because bit 66 of the partition result
+was carried to bit 60 of the result slot, and counted, from the freeze.
+
+Checks are counted for each row in each column block, in the row's own partition.
+A row that fails once in block 0 and once in block 1 is replayed once in each
+block and is not uncorrectable. A core reset clears the count together with the
+rest of the pipeline.
+
+.. list-table:: Outcome of a row's checks in one block
+   :header-rows: 1
+
+   * - Checks
+     - Replays
+     - Partition result
+     - Counted at the tile
+   * - pass
+     - 0
+     - Exact sum, ``[65]`` = 0, ``[66]`` = 0
+     - ROWS
+   * - fail, pass
+     - 1
+     - Exact sum, ``[65]`` = 1, ``[66]`` = 0
+     - ROWS, REPLAYS
+   * - fail, fail
+     - 1
+     - Sum as computed by the replay, ``[65]`` = 1, ``[66]`` = 1
+     - ROWS, REPLAYS, UNCORRECTABLE
+
+For an uncorrectable row, ``res_data[47:0]`` is the sum that the replay computed
+and ``res_data[51:48]`` is the residue that the replay predicted, which differ in
+residue when the fault was real. The result is sent one cycle after the second
+check, as a passing row's would be, and it uses the result credit that the row
+reserved. ``sts_replay`` pulses once for the one replay and ``sts_row_done`` once
+for the result.
+
+Rows behind the uncorrectable row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first failure squashes and reissues the row and every later group, as in the
+frozen release. The second failure squashes nothing. The replay that is running
+goes on up to the write pointer, and issue then resumes from the lane queue, so
+the groups behind the row are gathered, summed and checked once more as usual.
+The row's slots in the replay buffer are freed as for a passing row, that is, the
+first-group pointer moves to the slot after its last group, and the lane queue's
+hold is released on the same terms.
+
+The results of one partition leave in stream order, the uncorrectable row's
+before those of the rows behind it. A row behind it starts its own count at 0. If
+its check fails, it is replayed from its own first group, counted in REPLAYS, and
+it leaves with replayed = 1 once it passes, or with uncorrectable = 1 if it fails
+again. A row that was reissued only because it followed a failed row keeps
+replayed = 0.
+
+Blocks and the result slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row's blocks combine at the top as in the frozen release. The accumulator word
+holds the replayed and uncorrectable bits as the OR over the blocks received so
+far, and the result slot gives the OR over all of the row's blocks. The sum of an
+uncorrectable block is added like any other, and the row leaves exactly once,
+with its last block. For a row with one uncorrectable block the slot has
+``[59]`` = 1 and ``[60]`` = 1, whichever block it was.
+
+The top's last-block check runs on every row. It compares the residue of the
+final sum with the sum of the blocks' predicted residues, so a row whose
+partition sum is actually wrong normally leaves with ``[61]`` = 1 as well. The two
+errors can cancel only when several blocks of the row are wrong. A forced
+failure leaves the sum exact, so an injected uncorrectable row has ``[61]`` = 0.
+
+.. list-table:: Counters with the uncorrectable-row change
+   :header-rows: 1
+
+   * - Register
+     - Counts
+   * - UNCORRECTABLE
+     - Result slots with ``[60]`` = 1 when their beat transfers, once for each row
+       however many of its blocks were uncorrectable
+   * - REPLAYS
+     - Replays started, one for each uncorrectable block
+   * - ROWS
+     - Every row, uncorrectable rows included
+   * - ACC_ERRORS
+     - Unchanged, rows with ``[61]`` = 1
+
+Injection
+~~~~~~~~~
+
+Injection works as in the frozen release, and every check in the partition while
+the count is not 0 fails and lowers the count by one, including the second check
+of a row. The count therefore covers rows in pairs of checks.
+
+.. list-table:: INJECT attempts N on one lane, with rows waiting in it
+   :header-rows: 1
+
+   * - N
+     - Frozen release
+     - With the uncorrectable-row change
+   * - 1
+     - The first row checked is replayed once and leaves with replayed = 1.
+     - The same.
+   * - 2
+     - The first row is replayed twice and leaves with replayed = 1.
+     - The first row is replayed once and leaves with replayed = 1 and
+       uncorrectable = 1.
+   * - 3
+     - The first row is replayed three times.
+     - The first row is uncorrectable, the second is replayed once and leaves
+       with replayed = 1.
+   * - N
+     - The first row is replayed N times.
+     - The first N div 2 rows are uncorrectable, and for an odd N the next row
+       is replayed once. REPLAYS rises by N - N div 2.
+
+Every row leaves with its exact sum in this table, because a forced failure does
+not change the arithmetic.

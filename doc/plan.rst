@@ -321,6 +321,22 @@ Main sizes and margins
 The spine's track budget leaves 180 tracks of margin at each foot (69% used)
 before straps, clock and register pin access.
 
+Layout check
+~~~~~~~~~~~~
+
+The final tile layout is held to this floorplan by the own check
+``own-floorplan-tile`` in ``flow/signoff.mk``, which ``make own-checks`` runs.
+``scripts/tile_floorplan_report.tcl`` reads the facts from ``6_final.odb``, and
+``scripts/check_tile_floorplan.py`` judges them against the flow's setup, pin
+order and configuration files and the limits. It fails where a channel between
+partitions is wider than the specification's 12 um, a partition is out of place
+or orientation, a port edge faces the die edge or the narrow gap instead of a
+spine, a fabric or side pin leaves its edge, layer or order, a signal wire runs
+outside M2 to M7 (M1 is reached only through pin-access vias and patches), or
+the partition abstract uses a layer above M6. The die must be square, and its
+area rounded up to a whole square micron must equal the outline at freeze
+(76,681 um2, and 11,614 um2 for the partition).
+
 Power
 -----
 
@@ -355,3 +371,145 @@ RTL freeze
 The RTL of both levels was frozen at commit ``0c6a29e``. A later change to it needs
 a reason from a report, a review finding or a failing test, written in its commit.
 Coverage of lines and branches joins CI from the freeze on.
+
+Uncorrectable-row change
+------------------------
+
+After both levels signed off, the specification changed: a row that fails its
+residue check twice is no longer replayed, but sent once with the uncorrectable
+bit of its result, which the frozen RTL reserved. The change is made as an ECO on
+the signed-off partition database, with outline, pins and limits kept, so it
+holds in all four placements. The frozen release keeps replaying, and its RTL and
+scripts stay as they are, so that make still rebuilds the signed-off database.
+The port behaviour of both releases is given in the interface specification
+(section Uncorrectable-row change).
+
+Replay rules with the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of the frozen release hold, with these changes:
+
+* The check keeps one failed flag for the oldest unchecked row. It is set by a
+  mismatch and cleared when the row is sent.
+* A mismatch with the flag clear is registered and squashes as before. A
+  mismatch with the flag set squashes nothing. The row is sent with replayed = 1
+  and uncorrectable = 1, takes its reserved credit, and moves the first-group
+  pointer past its last group, exactly as a passing row does.
+* The replay started by the row's first failure runs on to the write pointer.
+  The rows behind it are checked in order, each starting with the flag clear,
+  and a failure among them restarts the replay from that row's first group.
+* Because only the row at the head of the replay window can fail twice, the
+  window's bound of 128 groups, the queue hold and the x-load condition are
+  unchanged.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The frozen partition already registers its uncorrectable bit from the check's
+fail term, but sends only rows that passed, so the bit is 0 in every result sent.
+The top carries
+partition bit 66 through the spine register, the result buffer, bit 53 of the
+accumulator word and the result queue to slot bit 60, ORs it over a row's blocks
+and counts it in UNCORRECTABLE. The tile therefore needs no change, and its
+blackbox view of the partition keeps every result bit.
+
+In the partition the change is two terms in ``spmv_lane_check``. A row is sent
+when its check passes or its flag is set, and the squash register loads the fail
+term only while the flag is clear. No register is added or removed. The RTL change
+is the patch ``eco/spmv_lane_uncorrectable.patch``, which ``make eco-rtl``
+applies to a copy of ``rtl`` in ``build/eco/rtl``, and
+``designs/spmv_lane_eco.json`` is the partition's design file with the patched
+copy in place of the frozen check.
+
+An equivalence run between the frozen and the patched RTL leaves exactly two nets
+unproven, the send term and the squash register's input. The registers whose next
+state changes are therefore these 17:
+
+.. list-table:: Registers changed by the uncorrectable-row change
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Change
+   * - ``u_check.squash``
+     - 1
+     - Loads a failure only while the flag is clear
+   * - ``u_check.row_failed``
+     - 1
+     - Cleared by the second failure, which sends the row
+   * - ``u_check.res_valid``
+     - 1
+     - Send term
+   * - ``u_check.credits``, ``u_check.reserved``
+     - 3 + 3
+     - Send term in the credit counts
+   * - ``u_replay.row_base``
+     - 8
+     - Send term as load enable of the first-group pointer
+
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+The patched RTL was synthesized with the partition's own flow settings
+(``make lane-synth LANE_RTL=build/eco/rtl``), and the frozen RTL again with the
+same tools, which gives a netlist equal to the signed-off one.
+
+.. list-table:: Trial synthesis, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - Patched
+   * - Cells
+     - 16,331
+     - 16,369
+   * - Logic cells without buffers and ties
+     - 15,403
+     - 15,418
+   * - Flip-flops
+     - 2,674
+     - 2,674
+   * - Clock gates, macros
+     - 26, 10
+     - 26, 10
+   * - Cell area
+     - 2,195.9 um2
+     - 2,182.5 um2
+
+The mapper restructures the whole netlist on any change, and 981 of the 2,674
+flip-flops have a different input cone in the patched netlist, most of them in
+the multipliers. The resynthesized netlist is therefore no basis for the ECO,
+and the change is made on the frozen netlist instead. There the mapper folded
+the send term into the counters, so it has several copies (the first-group
+pointer's enable, the result valid input and the credit and reservation bits).
+Masking its three inputs with the flag reaches every copy:
+
+.. list-table:: Gate-level change on the frozen netlist
+   :header-rows: 1
+
+   * - Cell
+     - Change
+     - Loads moved
+   * - OR2
+     - added: mismatch term OR flag
+     - 9 pins in the send term's copies
+   * - OR2
+     - added: (not forced or no check) OR flag
+     - 2 pins in the upper counter bits
+   * - AND2
+     - added: (forced and check) AND NOT flag
+     - 2 pins in the upper counter bits
+   * - AND2
+     - added: check failure AND NOT flag
+     - squash and flag register inputs
+   * - AND3 to AND2
+     - changed: check active AND the masked not-forced term
+     - none
+
+That is 4 cells added, 1 changed and none removed, with 15 input pins moved, and
+no register is added, removed or renamed. The register inputs of ``u_check`` and
+``u_replay`` (738 points) of the netlist changed this way are equal to those of
+the patched RTL's trial netlist, and the same comparison of the unchanged frozen
+netlist fails on exactly the 17 registers above. The routed database has scan
+flip-flops, resized cells and repair buffers in place of some of these cells, so
+the change is mapped onto it by function, not by name.

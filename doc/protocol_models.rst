@@ -343,3 +343,62 @@ partition.
      - Row 100 leaves once, with the sum of both blocks and the
        accumulator-error bit 0. The reference model rejects the same stream
        with row 100 in lane 1 in block 1.
+
+Uncorrectable-row change
+------------------------
+
+The pipeline model covers the replay rules, so it carries the change behind the
+constant ``UNCORRECTABLE_ROWS``, which is false in the file and gives the frozen
+release. ``make model`` runs the file as it stands and a copy with the constant
+set true. With the change, the check keeps a failed flag for the oldest unchecked
+row. A mismatch with the flag clear squashes as before, and a mismatch with the
+flag set frees the row's ring slots, moves the first pointer and returns its
+result credit, as a pass does, and squashes nothing. The flag and a reference
+count of the row's checks are undefined in the frozen copy, so its state count is
+unchanged.
+
+With the change the model also checks that no row is checked a third time and
+that a row is sent as uncorrectable only at its second check. Every check of the
+frozen release still holds, in particular stream order at K, the ownership of the
+ring slots and the conservation of result credits while a replay runs on behind a
+row that was sent without passing.
+
+The message model needs no switch. Its check outcome is already free, so a row
+sent after a failed check is one of its paths, and it does not model the status
+bits.
+
+.. list-table:: Runs with the change
+   :header-rows: 1
+
+   * - model
+     - constants
+     - result
+     - states
+     - rules fired
+     - run time
+   * - lane_pipeline
+     - ``UNCORRECTABLE_ROWS`` false (frozen)
+     - no error
+     - 19,366,500
+     - 97,140,720
+     - 160 s
+   * - lane_pipeline_uncorrectable
+     - ``UNCORRECTABLE_ROWS`` true
+     - no error
+     - 25,391,280
+     - 137,952,480
+     - 235 s
+   * - pipeline_uncorrectable_no_failed_clear
+     - ``UNCORRECTABLE_ROWS`` true, ``FAILED_CLEAR`` false
+     - row sent as uncorrectable before its second check
+     - 1,479,373
+     - 5,649,762
+     - 37 s
+
+These runs were made with rumur 2025.02.02 on four threads, the last on one
+thread, on a machine shared with other jobs, so the run times are longer than in
+the table above. The changed model runs within 65 s of the script's 300 s limit.
+Without the rule that clears the flag when its row is sent, a row that passes
+after one replay leaves the flag set, and the next row's first mismatch sends
+that row as uncorrectable without a replay. With every rule in place the changed
+model reports no error, and there is no counterexample to turn into a test.

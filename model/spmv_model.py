@@ -240,9 +240,14 @@ class SpmvModel:
     counted from 0 in the order in which the model finishes rows.  Between
     lanes that order is free in the tile, so a bench should arm the
     accumulator only where the next last-block check is unambiguous.
+
+    uncorrectable_rows selects the partition's ECO release, in which a row
+    that fails its check a second time is sent with the uncorrectable bit
+    instead of being replayed again.  The default is the frozen release.
     """
 
-    def __init__(self, lane_injections=(), acc_injections=()):
+    def __init__(self, lane_injections=(), acc_injections=(), uncorrectable_rows=False):
+        self.uncorrectable_rows = uncorrectable_rows
         schedules = {lane: [] for lane in range(LANES)}
         for lane, check, attempts in lane_injections:
             schedules[lane].append((check, attempts))
@@ -376,10 +381,15 @@ class SpmvModel:
             raise AssertionError("model arithmetic: row %d residue %d, predicted %d"
                                  % (row, checked, predicted))
         replayed = 0
+        uncorrectable = 0
         while self.lane_counts[lane].check_fails():
+            if replayed and self.uncorrectable_rows:
+                uncorrectable = 1
+                break
             replayed = 1
             self.replays += 1
-        self.partition_results[lane].append(partition_result(run.total, row, first, last, replayed))
+        self.partition_results[lane].append(
+            partition_result(run.total, row, first, last, replayed, uncorrectable))
 
         # row accumulator
         if first:
@@ -389,6 +399,7 @@ class SpmvModel:
         entry.total += run.total
         entry.residue = (entry.residue + checked) % 15
         entry.replayed |= replayed
+        entry.uncorrectable |= uncorrectable
         if abs(entry.total) >= SUM_LIMIT:
             raise StreamRuleError(6, "row %d reaches a sum of %d (%s)" % (row, entry.total, where))
 
@@ -442,11 +453,13 @@ def main(argv=None):
     parser.add_argument("--acc-inject", action="append", default=[], metavar="CHECK:ATTEMPTS")
     parser.add_argument("--partition", action="store_true",
                         help="print the partition results of each lane instead of the slots")
+    parser.add_argument("--uncorrectable-rows", action="store_true",
+                        help="the ECO release: a row that fails twice is sent as uncorrectable")
     args = parser.parse_args(argv)
 
     lane_injections = [tuple(int(part) for part in text.split(":")) for text in args.inject]
     acc_injections = [tuple(int(part) for part in text.split(":")) for text in args.acc_inject]
-    model = SpmvModel(lane_injections, acc_injections)
+    model = SpmvModel(lane_injections, acc_injections, args.uncorrectable_rows)
     try:
         model.run(read_hex(args.stream))
     except StreamRuleError as error:

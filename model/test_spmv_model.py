@@ -218,6 +218,78 @@ class InjectionTest(unittest.TestCase):
         self.assertEqual(model.counters()["ACC_ERRORS"], 1)
 
 
+class UncorrectableRowTest(unittest.TestCase):
+
+    def stream(self):
+        return InjectionTest.stream(self)
+
+    def flags(self, model):
+        return [(bool(word & m.SLOT_REPLAYED), bool(word & m.SLOT_UNCORRECTABLE))
+                for word in model.slots]
+
+    def test_frozen_release_replays_again(self):
+        for model in (run(self.stream(), lane_injections=[(0, 0, 2)]),
+                      run(self.stream(), lane_injections=[(0, 0, 2)], uncorrectable_rows=False)):
+            self.assertEqual(self.flags(model), [(True, False), (False, False), (False, False), (False, False)])
+            self.assertEqual(model.counters()["REPLAYS"], 2)
+            self.assertEqual(model.counters()["UNCORRECTABLE"], 0)
+            self.assertEqual(model.lane_counts[0].checks, 3 + 2)
+
+    def test_second_failure_sends_the_row(self):
+        model = run(self.stream(), lane_injections=[(0, 0, 2)], uncorrectable_rows=True)
+        self.assertEqual(self.flags(model), [(True, True), (False, False), (False, False), (False, False)])
+        self.assertEqual(model.slots[0] & m.SUM_MASK, 1 * 1 + 1 * 2)
+        self.assertEqual(model.counters()["REPLAYS"], 1)
+        self.assertEqual(model.counters()["UNCORRECTABLE"], 1)
+        self.assertEqual(model.counters()["ROWS"], 4)
+        self.assertEqual(model.lane_counts[0].checks, 2 + 2)
+        result = model.partition_results[0][0]
+        self.assertEqual((result >> 65) & 3, 3)
+        self.assertEqual([(word >> 65) & 3 for word in model.partition_results[0][1:]], [0, 0])
+
+    def test_odd_count_replays_the_next_row(self):
+        frozen = run(self.stream(), lane_injections=[(0, 0, 3)])
+        self.assertEqual(self.flags(frozen), [(True, False), (False, False), (False, False), (False, False)])
+        self.assertEqual(frozen.replays, 3)
+
+        changed = run(self.stream(), lane_injections=[(0, 0, 3)], uncorrectable_rows=True)
+        self.assertEqual(self.flags(changed), [(True, True), (True, False), (False, False), (False, False)])
+        self.assertEqual(changed.replays, 2)
+        self.assertEqual(changed.slots[1] & m.SUM_MASK, 5 * 1 + 1 * 2)
+
+    def test_one_failure_is_the_same_in_both(self):
+        frozen = run(self.stream(), lane_injections=[(0, 1, 1)])
+        changed = run(self.stream(), lane_injections=[(0, 1, 1)], uncorrectable_rows=True)
+        self.assertEqual(frozen.slots, changed.slots)
+        self.assertEqual(frozen.replays, changed.replays)
+
+    def test_status_is_the_or_over_blocks(self):
+        beats = [xload(0, [1, 2, 3, 4])]
+        beats += lane_beats(4, row_groups(4, [(0, 3)], first=1, last=0))
+        beats += [xload(0, [10, 20, 30, 40])]
+        beats += lane_beats(4, row_groups(4, [(1, 1)], first=0, last=1))
+        for options in ({"lane_injections": [(0, 0, 2)]}, {"lane_injections": [(0, 1, 2)]}):
+            model = run(beats, uncorrectable_rows=True, **options)
+            self.assertEqual(self.flags(model), [(True, True)])
+            self.assertEqual(model.slots[0] & m.SUM_MASK, 3 * 1 + 1 * 20)
+            self.assertEqual(model.counters()["UNCORRECTABLE"], 1)
+            self.assertFalse(model.slots[0] & m.SLOT_ACC_ERROR)
+
+    def test_command_line_switch(self):
+        beats = [xload(0, [3, -2, 32767, -32768])]
+        beats += lane_beats(5, row_groups(5, [(2, -1)]))
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "stream.hex")
+            with open(path, "w") as handle:
+                handle.write("".join(m.hex_line(beat, 512) + "\n" for beat in beats))
+            for options, expected in ((["--inject", "1:0:2"], "8805ffffffff8001\n"),
+                                      (["--inject", "1:0:2", "--uncorrectable-rows"], "9805ffffffff8001\n")):
+                out = io.StringIO()
+                with redirect_stdout(out), redirect_stderr(io.StringIO()):
+                    self.assertEqual(m.main([path] + options), 0)
+                self.assertEqual(out.getvalue(), expected)
+
+
 class StreamRuleTest(unittest.TestCase):
 
     def assertRejected(self, rule, beats):

@@ -4,8 +4,9 @@ export PLATFORM = asap7
 
 LANE_DIR = flow/spmv_lane
 
-# sources, as the design description lists them
-LANE_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spmv_lane.json"))["files"]))')
+# sources, as the design description lists them, read from LANE_RTL in place of rtl
+LANE_RTL ?= rtl
+LANE_SOURCES ?= $(patsubst rtl/%,$(LANE_RTL)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spmv_lane.json"))["files"]))'))
 export VERILOG_FILES = $(LANE_SOURCES)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/spmv_lane/func.sdc

@@ -8,6 +8,12 @@ const
   REPLAY_HOLD: true;
   X_HOLD: true;
 
+  -- the ECO release: a row that fails twice is sent and not replayed again
+  UNCORRECTABLE_ROWS: false;
+
+  -- rule under test with the ECO, true in the design
+  FAILED_CLEAR: true;
+
 type
   slot_t: 0..SLOTS-1;
   pointer_t: 0..2*SLOTS-1;
@@ -64,6 +70,7 @@ var
   replay_pointer: pointer_t;
   replaying: boolean;
   squash: boolean;
+  row_failed: boolean;
   stage: array [stage_name_t] of stage_t;
   sum: sum_t;
   bank: parity_t;
@@ -71,6 +78,7 @@ var
   -- reference
   live: array [slot_t] of boolean;
   expected_tag: tag_t;
+  expected_checks: 0..2;
 
 function occupancy(): 0..2*SLOTS;
 begin
@@ -116,14 +124,20 @@ ruleset send: boolean; row_end: boolean; x_load: boolean; conflict: boolean; mis
     occupied: 0..2*SLOTS;
     was_live: array [slot_t] of boolean;
     was_replaying: boolean;
+    was_failed: boolean;
     issue: boolean;
     pop: boolean;
+    passed: boolean;
     done: pointer_t;
     p: pointer_t;
     next_stage: array [stage_name_t] of stage_t;
   begin
     occupied := occupancy();
     was_live := live;
+    was_failed := false;
+    if UNCORRECTABLE_ROWS then
+      was_failed := row_failed;
+    end;
     was_replaying := replaying;
     pop := false;
 
@@ -132,7 +146,31 @@ ruleset send: boolean; row_end: boolean; x_load: boolean; conflict: boolean; mis
       if stage[K].group.tag != expected_tag then
         error "rows checked out of stream order";
       end;
-      if !mismatch then
+      passed := !mismatch;
+
+      -- the second failure sends the row as uncorrectable, which frees it as a pass does
+      if UNCORRECTABLE_ROWS then
+        if expected_checks = 2 then
+          error "row checked after its second check";
+        end;
+        expected_checks := expected_checks + 1;
+        if mismatch & row_failed then
+          if expected_checks != 2 then
+            error "row sent as uncorrectable before its second check";
+          end;
+          passed := true;
+        end;
+        if passed then
+          if FAILED_CLEAR then
+            row_failed := false;
+          end;
+          expected_checks := 0;
+        else
+          row_failed := true;
+        end;
+      end;
+
+      if passed then
         done := (stage[K].pointer + 1) % (2*SLOTS);
         p := first_pointer;
         while p != done do
@@ -207,6 +245,11 @@ ruleset send: boolean; row_end: boolean; x_load: boolean; conflict: boolean; mis
       issue := false;
     end;
     squash := mismatch;
+    if UNCORRECTABLE_ROWS then
+      if was_failed then
+        squash := false;
+      end;
+    end;
 
     -- reissue from the ring up to the write pointer, else issue from the queue head
     if issue & was_replaying then
@@ -327,6 +370,13 @@ begin
   undefine replay_pointer;
   replaying := false;
   squash := false;
+  if UNCORRECTABLE_ROWS then
+    row_failed := false;
+    expected_checks := 0;
+  else
+    undefine row_failed;
+    undefine expected_checks;
+  end;
   undefine stage;
   undefine sum;
   bank := 0;

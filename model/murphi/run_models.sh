@@ -3,7 +3,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=$root/build/murphi
+out=${MURPHI_OUT:-$root/build/murphi}
 limit=300
 status=0
 
@@ -59,13 +59,23 @@ check() {
   fi
 }
 
-# variant NAME SOURCE SWITCH
-# writes a copy of SOURCE with the rule switch set to false
+# variant NAME SOURCE SWITCH VALUE [SWITCH VALUE]
+# writes a copy of SOURCE with each switch set to its value
 variant() {
-  local name=$1 source=$2 switch=$3
-  sed "s/^  $switch: true;/  $switch: false;/" "$here/$source" >"$out/$name.m"
-  if ! grep -q "^  $switch: false;" "$out/$name.m"; then
-    echo "FAIL: switch $switch not found in $source"
+  local name=$1 source=$2
+  shift 2
+  cp "$here/$source" "$out/$name.m"
+  while [ $# -ge 2 ]; do
+    variant_switch "$out/$name.m" $1 $2 || return 1
+    shift 2
+  done
+}
+
+variant_switch() {
+  local file=$1 switch=$2 value=$3
+  sed -i "s/^  $switch: [a-z]*;/  $switch: $value;/" "$file"
+  if ! grep -q "^  $switch: $value;" "$file"; then
+    echo "FAIL: switch $switch not found in $(basename "$file")"
     status=1
     return 1
   fi
@@ -76,16 +86,22 @@ check lane_pipeline "$here/lane_pipeline.m" pass 4
 
 # each rule removed must be caught, on one thread so that the search is breadth first
 # and the trace is the shortest
-variant pipeline_no_replay_hold lane_pipeline.m REPLAY_HOLD &&
+variant pipeline_no_replay_hold lane_pipeline.m REPLAY_HOLD false &&
   check pipeline_no_replay_hold "$out/pipeline_no_replay_hold.m" "ring slot of an unchecked row overwritten" 1
-variant pipeline_no_x_hold lane_pipeline.m X_HOLD &&
+variant pipeline_no_x_hold lane_pipeline.m X_HOLD false &&
   check pipeline_no_x_hold "$out/pipeline_no_x_hold.m" "x load squashed" 1
-variant messages_no_x_hold lane_messages.m X_HOLD &&
+variant messages_no_x_hold lane_messages.m X_HOLD false &&
   check messages_no_x_hold "$out/messages_no_x_hold.m" "row result used x entries of another block" 1
-variant messages_no_accumulator_hold lane_messages.m ACC_HOLD &&
+variant messages_no_accumulator_hold lane_messages.m ACC_HOLD false &&
   check messages_no_accumulator_hold "$out/messages_no_accumulator_hold.m" "later-block result for a row with no first-block write" 1
-variant messages_no_lane_binding lane_messages.m LANE_BY_ROW &&
+variant messages_no_lane_binding lane_messages.m LANE_BY_ROW false &&
   check messages_no_lane_binding "$out/messages_no_lane_binding.m" "later-block result for a row with no first-block write" 1
+
+# the ECO release: the uncorrectable-row change on, and its flag rule removed
+variant lane_pipeline_uncorrectable lane_pipeline.m UNCORRECTABLE_ROWS true &&
+  check lane_pipeline_uncorrectable "$out/lane_pipeline_uncorrectable.m" pass 4
+variant pipeline_uncorrectable_no_failed_clear lane_pipeline.m UNCORRECTABLE_ROWS true FAILED_CLEAR false &&
+  check pipeline_uncorrectable_no_failed_clear "$out/pipeline_uncorrectable_no_failed_clear.m" "row sent as uncorrectable before its second check" 1
 
 if [ $status -ne 0 ]; then
   echo "model: FAIL"
