@@ -218,6 +218,17 @@ BUFx12f of its own, fed from the tree net at which the partition's mean
 port-register latency from its views (290.5 ps at SS, 175.0 ps at FF) brings its
 port registers to the arrival of its spine registers, at both corners.
 
+Three rules keep the routed tree close to the one that was balanced. The tree
+builder cuts its wires with a buffer every 40 um, and a branch that is still
+longer than 60 um from its driver to the centre of its loads, as the level-4
+branches from the band up the spine channels were (up to 130 um), gets
+repeaters after the build. Such a branch is mostly wire, whose delay does not
+scale between corners as the buffers' does, and it brought the spine registers
+25 ps late at FF only. A register moved to a nearer leaf goes only to a leaf
+with fewer than 24 registers, since one leaf with 62 registers gave 100 ps of
+clock-pin slew at TT. Hold repair at the tile may use the kit's delay cells
+(HB1xp67 to HB4xp67), which the platform's list of unused cells otherwise bars.
+
 Register port
 -------------
 
@@ -241,6 +252,15 @@ accumulator banks as four facing pairs, the result packer and the register file.
 Lane group k's input pins lie on the south edge below ``u_lane{k}``, and the result
 pins below the gap. The partitions route M1 to M6, and the top routes M7 over
 them.
+
+Each spine register is fixed beside its partition pin, in the pin order. Its
+long wire to the band runs through a BUFx6f repeater fixed at the channel's foot,
+and a register that takes a partition output drives that wire through a BUFx6f
+beside it, so that its own output net stays short for the scan link and for hold
+repair. The foot repeaters fill each partition's half of the channel row by row
+from the foot, in the same bit order. The wires between the foot repeaters and the
+registers are closed to repair, so that no repair or hold buffer ends up driving
+a whole spine wire.
 
 A partition is a rectangle at 53% starting utilization, counted as cell and
 macro area over core area at the floorplan. The flow derives its size from the
@@ -300,10 +320,10 @@ Main sizes and margins
    * - Spine wires at its foot
      - 2 x (130 group + 69 result) wires
      - 398
-   * - Vertical tracks in a 12 um spine
-     - 12 / 0.036 (M3) + 12 / 0.048 (M5) + 12 / 0.064 (M7), less 25% for the
-       global-route adjustment
-     - 578
+   * - Vertical tracks left for signals in a 11.928 um spine
+     - M3, M5 and M7 tracks less straps, the global-route adjustment and clock
+       branches (table below)
+     - 539
    * - Timing budget in a core cycle
      - 888 ps less 27 ps setup uncertainty, with 5% OCV on cells and nets
      - 861 ps
@@ -318,8 +338,34 @@ Main sizes and margins
        their drops add
      - 6.3 mV and 12.6 mV
 
-The spine's track budget leaves 180 tracks of margin at each foot (69% used)
-before straps, clock and register pin access.
+The spine's track budget at its foot, counted with the grid and the clock, is
+below. Each spine wire crosses the foot once, on its way from the foot repeater
+or to it, so the count at the foot is the count for the whole channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Vertical tracks at the foot of a 11.928 um spine
+   * - M3, M5 and M7 tracks
+     - 331 + 248 + 186 = 765
+   * - M5 straps (two VDD and VSS pairs of 0.12 um at 5.4 um pitch)
+     - less 16
+   * - M7 straps (one VDD and VSS pair of 0.544 um)
+     - less 20
+   * - Global-route adjustment of 25%
+     - less 182
+   * - Clock branches up the channel (up to four, at double spacing on M5 or M7)
+     - less 8
+   * - Left for signals
+     - 539
+   * - Spine wires, two partitions of 130 group and 69 result wires
+     - 398 (74%)
+
+Other logic is kept out of the spine channels by a soft placement blockage, so
+that the channels hold only the spine registers, their foot repeaters, the
+output drivers and the clock leaves, and the scan segments visit each channel's
+spine registers in one run from end to end.
 
 Layout check
 ~~~~~~~~~~~~
@@ -513,3 +559,24 @@ the patched RTL's trial netlist, and the same comparison of the unchanged frozen
 netlist fails on exactly the 17 registers above. The routed database has scan
 flip-flops, resized cells and repair buffers in place of some of these cells, so
 the change is mapped onto it by function, not by name.
+
+ECO method
+~~~~~~~~~~
+
+The new gates are placed in free sites beside the check logic, and no spare
+cells are used. The change is five cells and the partition started at 53%
+utilization, so free area near the check is ample. On the signed-off layout the
+rows within 10 um of the 16 changed cells (a window of 23.4 by 33.0 um) hold
+295 um2 of free area out of 771 um2, and the four new gates take 0.35 um2. The
+trial synthesis of the patched RTL came out 38 cells larger than the frozen
+netlist (15 logic cells without buffers and ties), spread through a
+restructured netlist, so it gives no smaller patch.
+
+``make lane-eco`` applies the change to the frozen synthesized netlist, which
+becomes the ECO's netlist, and the same change to the signed-off routed
+database. Each gate and net is first found by its synthesized name and checked
+against the frozen netlist's function and connections, through any repair
+buffers, and the run stops if any of them differs. The changed AND3 is replaced
+in place by an AND2 of the same width. Legalization places only the new gates,
+with every other cell locked, and the database then goes through the flow's fill,
+final report, GDS and abstract steps as its own variant.

@@ -1,11 +1,12 @@
 OWN_LANE_RESULTS ?= build/spmv_lane/results/asap7/spmv_lane/base
-OWN_TILE_RESULTS ?= build/spmv_tile/results/asap7/spmv_tile/base
+# the tile's sign-off database is the ECO stage's, on the routed base run
+OWN_TILE_RESULTS ?= build/spmv_tile/results/asap7/spmv_tile/eco
 OWN_THREADS ?= 4
 
 # stages of each level, in order; a tile stage that flow/tile.mk does not yet
 # define is left out here, and the tile's sign-off then fails on its missing layout
 SIGNOFF_LANE_STAGES = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
-SIGNOFF_TILE_FLOW = tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final
+SIGNOFF_TILE_FLOW = tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco
 SIGNOFF_TILE_DEFINED := $(shell sed -n 's/^\(tile-[a-z-]*\):.*/\1/p' flow/tile.mk 2>/dev/null)
 SIGNOFF_TILE_STAGES = $(foreach stage,$(SIGNOFF_TILE_FLOW),$(filter $(stage),$(SIGNOFF_TILE_DEFINED)))
 
@@ -26,7 +27,7 @@ own-scan-lane:
 	bash scripts/scan_shift.sh lane
 
 own-scan-tile:
-	bash scripts/scan_shift.sh tile
+	TILE_RESULTS=$(OWN_TILE_RESULTS) bash scripts/scan_shift.sh tile
 
 own-fourstate:
 	bash scripts/fourstate.sh
@@ -37,7 +38,7 @@ own-flat-lane:
 	THREADS=$(OWN_THREADS) bash scripts/flat_timing.sh lane --reference build/signoff/spmv_lane/report.json
 
 own-flat-tile:
-	THREADS=$(OWN_THREADS) bash scripts/flat_timing.sh tile
+	TILE_RESULTS=$(OWN_TILE_RESULTS) THREADS=$(OWN_THREADS) bash scripts/flat_timing.sh tile
 
 # channels, partition sides, pin orders, routing layers and outline of the final tile
 OWN_FLOORPLAN_OUT ?= build/own_checks/floorplan

@@ -19,7 +19,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	TILE_LANE_VIEWS=$(TILE_LANE_VIEWS)
 
-.PHONY: tile-views tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-bumps tile-early tile-early-ci
+.PHONY: tile-views tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-bumps tile-early tile-early-ci
 
 tile-views:
 	@for view in spmv_lane.lef spmv_lane_slow.lib spmv_lane_fast.lib; do \
@@ -64,9 +64,26 @@ tile-grt: tile-views
 tile-route: tile-views
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The last violations are repaired on the routed database in a variant of its
+# own, which then goes through the flow's fill, final report and GDS steps.
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/spmv_tile/eco
+TILE_ECO_REPORTS = $(TILE_WORK)/reports/asap7/spmv_tile/eco
+
+tile-eco: tile-views
+	mkdir -p $(TILE_ECO_RESULTS) $(TILE_WORK)/logs/asap7/spmv_tile/eco $(TILE_ECO_REPORTS)
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_ECO_RESULTS)/eco_start.odb
+	cp $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/eco_start.sdc
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/spmv_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		TILE_ECO_HOLD_MARGIN=4
+	$(TILE_ORFS) FLOW_VARIANT=eco do-finish
+	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report
+	python3 flow/lib/layout_image.py $(TILE_ECO_RESULTS)/6_final.def $(TILE_ECO_REPORTS)/6_final.png $(TILE_LEFS)
+
 tile-final: tile-views
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) do-gds
+	$(TILE_ORFS) run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report
 	python3 flow/lib/layout_image.py $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/6_final.png $(TILE_LEFS)
 
 # supply sources for sign-off, from the same numbers as the mesh

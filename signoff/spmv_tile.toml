@@ -3,8 +3,8 @@ design = "designs/spmv_tile.json"
 
 [files]
 synth = "build/spmv_tile/results/asap7/spmv_tile/base/1_2_yosys.v"
-odb = "build/spmv_tile/results/asap7/spmv_tile/base/6_final.odb"
-gds = "build/spmv_tile/results/asap7/spmv_tile/base/6_final.gds"
+odb = "build/spmv_tile/results/asap7/spmv_tile/$tile_variant/6_final.odb"
+gds = "build/spmv_tile/results/asap7/spmv_tile/$tile_variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,6 +30,8 @@ model = ["sim/fakeram_256x64.v"]
 # another folder with -D lane_views=FOLDER.
 [vars]
 lane_views = "build/spmv_lane/results/asap7/spmv_lane/base"
+# the routed database after the tile's ECO stage (flow/spmv_tile/eco.tcl)
+tile_variant = "eco"
 
 [[macro]]
 name = "spmv_lane"

@@ -30,7 +30,8 @@ proc clock_leaves_distance {a b} {
 
 # move register clock pins farther than limit (um) from their leaf buffer to
 # the nearest leaf buffer of the same domain, where that one is within limit
-proc clock_leaves_regroup {limit} {
+# and, with a capacity above 0, drives fewer register clock pins than that
+proc clock_leaves_regroup {limit {capacity 0}} {
   set limit [ord::microns_to_dbu $limit]
   set registers {}
   foreach pin [all_registers -clock_pins] {
@@ -40,6 +41,7 @@ proc clock_leaves_regroup {limit} {
   # leaf buffers by domain
   set leaves {}
   set sinks {}
+  set load {}
   foreach iterm [dict keys $registers] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
@@ -47,6 +49,7 @@ proc clock_leaves_regroup {limit} {
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set buffer [$driver getInst]
     dict set leaves [[clock_leaves_domain $net] getName] $buffer 1
+    dict incr load $buffer
     lappend sinks [list $iterm $buffer]
   }
 
@@ -58,16 +61,20 @@ proc clock_leaves_regroup {limit} {
     set domain [[clock_leaves_domain [$iterm getNet]] getName]
     set best ""
     foreach other [dict keys [dict get $leaves $domain]] {
+      if {$capacity > 0 && [dict get $load $other] >= $capacity} continue
       set distance [clock_leaves_distance $inst $other]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $other]
       }
     }
+    if {$best eq ""} continue
     lassign $best distance other
     if {$distance > $limit} continue
     set net [[$other findITerm Y] getNet]
     $iterm disconnect
     $iterm connect $net
+    dict incr load $buffer -1
+    dict incr load $other
     incr moved
     puts [format "clock_leaves_regroup: %s from %s to %s, %.1f um away" [$inst getName] \
       [$buffer getName] [$other getName] [ord::dbu_to_microns $distance]]

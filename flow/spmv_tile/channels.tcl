@@ -29,3 +29,18 @@ foreach west [lrange $::tile::lanes 0 end-1] east [lrange $::tile::lanes 1 end] 
 }
 
 source flow/spmv_tile/spine.tcl
+
+# The spine channels hold the spine registers, their repeaters and their clock
+# leaves. A soft blockage keeps the global placer's other logic out of them,
+# while repair and clock buffers may still be legalized there.
+foreach west [lrange $::tile::lanes 0 end-1] east [lrange $::tile::lanes 1 end] {
+  lassign [tile::inst_box [tile::inst $west]] wx0 wy0 wx1 wy1
+  lassign [tile::inst_box [tile::inst $east]] ex0 ey0 ex1 ey1
+  if {$ex0 - $wx1 < $::tile::gap_limit} {
+    continue
+  }
+  set blockage [odb::dbBlockage_create $block [tile::dbu $wx1] [tile::dbu [expr {max($wy0, $ey0)}]] \
+    [tile::dbu $ex0] [tile::dbu [expr {min($wy1, $ey1)}]]]
+  $blockage setSoft
+  puts "soft placement blockage between $west and $east"
+}

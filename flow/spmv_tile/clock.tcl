@@ -4,8 +4,12 @@ source flow/lib/clock_leaves.tcl
 source flow/lib/macro_clocks.tcl
 
 # The tree's leaf buffers stand at its branch points, which in the band can lie
-# 100 um from their registers. Such a register moves to a nearer leaf.
-clock_leaves_regroup 30
+# 100 um from their registers. Such a register moves to a nearer leaf that has
+# room, because a leaf loaded with 60 registers gives 100 ps of clock-pin slew.
+clock_leaves_regroup 30 $::tile::leaf_capacity
+
+# long tree wires, such as the branches up the spine channels, get repeaters
+tile_clock::repeat_long_nets core_clk $::tile::clock_repeat_length $::tile::clock_buffer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -49,5 +53,6 @@ puts "tile_clock: registers after the joins [tile_clock::mean_arrivals $register
 set ::clock_tree_built 1
 source $::env(TILE_SDC)
 estimate_parasitics -placement
+unset_dont_use [get_lib_cells $::tile::hold_cells]
 repair_timing_helper
 detailed_placement

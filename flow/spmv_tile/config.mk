@@ -80,6 +80,10 @@ export LAYER_PARASITICS_FILE = flow/lib/parasitics.tcl
 export PRE_CTS_TCL = $(TILE_DIR)/clock_setup.tcl
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 25
+# Tree wires are cut by a buffer every 40 um, which the builder then balances.
+# Long unbuffered branches, such as those up the spine channels, scale with the
+# wire and not with the corner, and reached the spine registers late at FF only.
+export CTS_BUF_DISTANCE = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export TILE_SDC = constraints/spmv_tile/flow.sdc
 export TILE_LANE_REPORTS ?= build/spmv_lane/reports/asap7/spmv_lane/base

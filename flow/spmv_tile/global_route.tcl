@@ -1,9 +1,11 @@
+source flow/spmv_tile/setup.tcl
 source flow/lib/timing_summary.tcl
 
 # The flow's hold repair runs after its setup repair, and its buffers on the
 # fabric inputs land far apart once legalized. Their wires then cost up to
 # 180 ps at SS, so setup is repaired again on the routed estimate, and hold
 # after it, which leaves setup as it stands.
+unset_dont_use [get_lib_cells $::tile::hold_cells]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

@@ -34,6 +34,13 @@ namespace eval tile {
   variable spine_inverter_room 0.324
   variable spine_limit 4.0
 
+  # A spine net whose register stands more than repeat_height um above the
+  # channel's foot runs through a repeater at the foot, and an output register
+  # drives its wire through a buffer beside it. The spine script places both.
+  variable spine_repeater BUFx6f_ASAP7_75t_R
+  variable spine_repeater_room 0.54
+  variable spine_repeat_height 30.0
+
   # Buffer between the tree and each partition's clock pin, and its delay as
   # allowed for when the feeding net is chosen, in ps.
   variable clock_buffer BUFx12f_ASAP7_75t_R
@@ -44,6 +51,16 @@ namespace eval tile {
   # only when it misses by more than leaf_tolerance ps.
   variable leaf_tolerance 20.0
   variable clock_reach 40.0
+
+  # A leaf takes at most leaf_capacity registers when they are regrouped, and
+  # a tree wire still longer than clock_repeat_length um after the builder and
+  # the regrouping gets repeaters.
+  variable leaf_capacity 24
+  variable clock_repeat_length 60.0
+
+  # The kit's delay cells, which the platform's list of unused cells bars,
+  # serve hold repair: one of them stands for two or three buffers.
+  variable hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
   # pins
   variable south_layer M5

@@ -69,6 +69,25 @@ proc tile_spine_cells {lane iterm net} {
   return {}
 }
 
+proc spine_suffix {lane pin} {
+  return "${lane}_[regsub -all {[][]} $pin _]"
+}
+
+proc spine_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+set repeater_master [[ord::get_db] findMaster $::tile::spine_repeater]
+if {$repeater_master eq "NULL"} {
+  error "no cell $::tile::spine_repeater"
+}
+set repeated {}
+
 set rows {}
 foreach row [$block getRows] {
   lappend rows [list $row {*}[tile::box [$row getBBox]]]
@@ -129,7 +148,12 @@ foreach name $::tile::lanes {
     set rooms [lmap cell $cells {
       expr {[[$cell getMaster] isSequential] ? $::tile::spine_register_room : $::tile::spine_inverter_room}
     }]
+    set long [expr {$pin_y - $lane_y0 > $::tile::spine_repeat_height}]
+    set output [$iterm isOutputSignal]
     set slot [tcl::mathop::+ {*}$rooms]
+    if {$long && $output} {
+      set slot [expr {$slot + $::tile::spine_repeater_room}]
+    }
     set found 0
     for {set step 0} {$step * $site < $row_x1 - $row_x0 - $slot} {incr step} {
       if {$side > 0} {
@@ -160,6 +184,26 @@ foreach name $::tile::lanes {
         set x [expr {$x + $room}]
       }
     }
+
+    # An output register drives the long wire through a buffer beside it, so
+    # that its own output net stays short for the scan link and hold repair.
+    if {$long && $output} {
+      set suffix [spine_suffix $name $pin]
+      set q [spine_output $register]
+      set far [$q getNet]
+      set near [odb::dbNet_create $block "spine_near_$suffix"]
+      $q disconnect
+      $q connect $near
+      set driver [odb::dbInst_create $block $repeater_master "spine_driver_$suffix"]
+      [$driver findITerm A] connect $near
+      [$driver findITerm Y] connect $far
+      set driver_x [expr {$side > 0 ? $x : $x - $::tile::spine_repeater_room}]
+      place_inst -name [$driver getName] -location [list $driver_x $row_y0] \
+        -orientation [$row_object getOrient] -status FIRM
+    }
+    if {$long} {
+      lappend repeated [list $name $side $edge $lane_y0 $pin $register $output]
+    }
     lassign [tile::inst_box $register] x0 y0 x1 y1
     set distance [expr {$side > 0 ? $x0 - $edge : $edge - $x1}]
     set distance [expr {hypot($distance, ($y0 + $y1) / 2 - $pin_y)}]
@@ -169,6 +213,72 @@ foreach name $::tile::lanes {
   }
 }
 puts $report [format "placed %d spine registers, farthest %.3f um from its pin" $placed $worst]
+
+# Foot repeaters, in the spine's bit order: each partition's half of the
+# channel is filled row by row from the foot, each row from the partition's
+# edge. The long wire between repeater and register is left to no repair, so
+# that no repair or hold buffer ends up driving it. The cells at its ends stay
+# free, since a repair can't buffer a net in front of an untouchable cell.
+set site_width [tile::microns [[[lindex [lindex $rows 0] 0] getSite] getWidth]]
+foreach entry $repeated {
+  lassign $entry name side edge foot pin register output
+  set suffix [spine_suffix $name $pin]
+  set repeater [odb::dbInst_create $block $repeater_master "spine_repeater_$suffix"]
+  set long [odb::dbNet_create $block "spine_long_$suffix"]
+  if {$output} {
+    set driver_out [[$block findInst "spine_driver_$suffix"] findITerm Y]
+    set far [$driver_out getNet]
+    $driver_out disconnect
+    $driver_out connect $long
+    [$repeater findITerm A] connect $long
+    [$repeater findITerm Y] connect $far
+  } else {
+    set data [$register findITerm D]
+    set far [$data getNet]
+    $data disconnect
+    $data connect $long
+    [$repeater findITerm A] connect $far
+    [$repeater findITerm Y] connect $long
+  }
+  $long setDoNotTouch 1
+
+  set channel_rows {}
+  foreach row_entry $rows {
+    lassign $row_entry row_object x0 y0 x1 y1
+    if {$y0 >= $foot - 1e-3 && ($side > 0 ? abs($x0 - $edge) : abs($x1 - $edge)) < 3.0} {
+      lappend channel_rows $row_entry
+    }
+  }
+  set found 0
+  foreach row_entry [lsort -real -index 2 $channel_rows] {
+    lassign $row_entry row_object x0 y0 x1 y1
+    set key [format %.3f $y0]
+    set spans [expr {[dict exists $occupied $key] ? [dict get $occupied $key] : {}}]
+    set half [expr {($x1 - $x0) / 2}]
+    for {set step 0} {($step + 1) * $site_width <= $half - $::tile::spine_repeater_room} {incr step} {
+      if {$side > 0} {
+        set slot_x0 [expr {$x0 + $step * $site_width}]
+      } else {
+        set slot_x0 [expr {$x0 + floor(($x1 - $x0 - $::tile::spine_repeater_room) / $site_width - $step) * $site_width}]
+      }
+      set slot_x1 [expr {$slot_x0 + $::tile::spine_repeater_room}]
+      if {[tile_free $spans $slot_x0 $slot_x1]} {
+        set found 1
+        break
+      }
+    }
+    if {$found} {
+      break
+    }
+  }
+  if {!$found} {
+    error "no free slot at the foot of $name for the repeater of $pin"
+  }
+  dict lappend occupied $key [list $slot_x0 $slot_x1]
+  place_inst -name [$repeater getName] -location [list $slot_x0 $y0] \
+    -orientation [$row_object getOrient] -status FIRM
+}
+puts $report [format "placed %d foot repeaters" [llength $repeated]]
 close $report
 
 if {$worst > $::tile::spine_limit} {
