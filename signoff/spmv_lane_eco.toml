@@ -9,8 +9,7 @@ gds = "build/spmv_lane/results/asap7/spmv_lane/eco/6_final.gds"
 [frozen]
 start = "build/spmv_lane/results/asap7/spmv_lane/base/6_final.odb"
 keep = ["pins", "outline", "placement"]
-except = ["eco_mismatch_mask", "eco_forced_mask", "eco_forced_active", "eco_first_fail", "_21021_"]
-reason = "the uncorrectable-row change is made on the signed-off partition, whose outline and pins the top's spine and all four placements depend on; only the four added gates are placed, and _21021_ is replaced in its own place by an AND2 of the same width"
+reason = "the uncorrectable-row change is made on the signed-off partition, whose outline and pins the top's spine and all four placements depend on; the four new gates go into free sites, and the changed AND3 is replaced in its own place by an AND2 of the same width, so no start cell moves"
 
 # partition budgets: every port meets a spine register of the top a few
 # microns away, in all four placements
