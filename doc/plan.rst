@@ -567,16 +567,17 @@ The new gates are placed in free sites beside the check logic, and no spare
 cells are used. The change is five cells and the partition started at 53%
 utilization, so free area near the check is ample. On the signed-off layout the
 rows within 10 um of the 16 changed cells (a window of 23.4 by 33.0 um) hold
-295 um2 of free area out of 771 um2, and the four new gates take 0.35 um2. The
-trial synthesis of the patched RTL came out 38 cells larger than the frozen
-netlist (15 logic cells without buffers and ties), spread through a
-restructured netlist, so it gives no smaller patch.
+295 um2 of free area out of 771 um2, and the four new gates take 0.44 um2
+after sizing. The trial synthesis of the patched RTL came out 38 cells larger
+than the frozen netlist (15 logic cells without buffers and ties), spread
+through a restructured netlist, so it gives no smaller patch.
 
 ``make lane-eco`` applies the change to the frozen synthesized netlist, which
 becomes the ECO's netlist, and the same change to the signed-off routed
 database. Each gate and net is first found by its synthesized name and checked
 against the frozen netlist's function and connections, through any repair
 buffers, and the run stops if any of them differs. The changed AND3 is replaced
-in place by an AND2 of the same width. Legalization places only the new gates,
-with every other cell locked, and the database then goes through the flow's fill,
-final report, GDS and abstract steps as its own variant.
+in place by an AND2 of the same width. Timing repair may size only the new
+gates, and legalization places only them, with every other cell locked. The
+database then goes through the flow's fill, final report, GDS and abstract steps
+as its own variant.

@@ -66,18 +66,25 @@ tile-route: tile-views
 
 # The last violations are repaired on the routed database in a variant of its
 # own, which then goes through the flow's fill, final report and GDS steps.
-TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/spmv_tile/eco
-TILE_ECO_REPORTS = $(TILE_WORK)/reports/asap7/spmv_tile/eco
+# TILE_ECO_START names the routed database a round starts from, the base run's
+# by default, and TILE_ECO_VARIANT the variant it writes.
+TILE_ECO_VARIANT ?= eco
+TILE_ECO_START ?= $(TILE_RESULTS)
+TILE_ECO_HOLD_MARGIN ?= 6
+TILE_ECO_SETUP_MARGIN ?= 4
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/spmv_tile/$(TILE_ECO_VARIANT)
+TILE_ECO_REPORTS = $(TILE_WORK)/reports/asap7/spmv_tile/$(TILE_ECO_VARIANT)
 
 tile-eco: tile-views
-	mkdir -p $(TILE_ECO_RESULTS) $(TILE_WORK)/logs/asap7/spmv_tile/eco $(TILE_ECO_REPORTS)
-	cp $(TILE_RESULTS)/5_route.odb $(TILE_ECO_RESULTS)/eco_start.odb
-	cp $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/eco_start.sdc
-	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/spmv_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		TILE_ECO_HOLD_MARGIN=4
-	$(TILE_ORFS) FLOW_VARIANT=eco do-finish
-	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
-	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report
+	mkdir -p $(TILE_ECO_RESULTS) $(TILE_WORK)/logs/asap7/spmv_tile/$(TILE_ECO_VARIANT) $(TILE_ECO_REPORTS)
+	cp $(TILE_ECO_START)/5_route.odb $(TILE_ECO_RESULTS)/eco_start.odb
+	cp $(TILE_ECO_START)/5_route.sdc $(TILE_ECO_RESULTS)/eco_start.sdc
+	$(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT) run RUN_SCRIPT=flow/spmv_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN)
+	$(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT) do-finish
+	$(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT) do-gds
+	$(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT) run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report
 	python3 flow/lib/layout_image.py $(TILE_ECO_RESULTS)/6_final.def $(TILE_ECO_REPORTS)/6_final.png $(TILE_LEFS)
 
 tile-final: tile-views

@@ -1,5 +1,40 @@
-Flat timing across both levels, first run
-=========================================
+Flat timing across both levels
+==============================
+
+Latest run
+----------
+
+``make own-flat-tile`` (``scripts/flat_timing.sh tile``) read the routed tile of
+build ``tile_r3`` (RTL ``0c6a29e``, flow ``8616529``, ``runs/spmv_tile_route3.rst``)
+with the routed partition's netlist and SPEF in place of its abstract at
+``u_lane0`` to ``u_lane3``, one corner per session, in the func mode. It fails at
+both corners::
+
+   FLAT_TIMING FAIL: setup slack -7.9 ps at SS
+   FLAT_TIMING FAIL: hold slack -11.2 ps at FF
+
+The partition alone, timed by the same script, agrees with its sign-off
+(``own-flat-lane`` passes).
+
+The worst setup path is the tile's own (accumulator issue register to a result
+buffer's tag), the same -7.9 ps that the tile's sign-off reads. The worst hold
+path runs from a partition's result register to its spine register::
+
+   275.6 ^ u_lane0/u_check.result_fields[65]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   347.3 v u_spine0/tile_res_data[65]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+   358.0 ^ clkbuf_leaf_42_core_clk_regs/Y (BUFx24_ASAP7_75t_R)
+   359.2 ^ u_spine0/tile_res_data[65]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   -11.2   slack (VIOLATED)
+
+At FF the spine register is clocked 84 ps after the partition's result
+register. Its branch still holds one level-4 buffer whose input wire costs 77 ps
+(``clkbuf_4_3_0_core_clk_regs``), and the partition's own tree reads 161 ps from
+its pin in the flat netlist against the 175 ps of its view, so the join chosen
+from the views leaves the partition early. The tile's hold repair, which reads
+the view, sees these paths as met. This is review finding 9, which is not closed.
+
+Earlier runs
+------------
 
 ``make own-flat-tile`` read the routed tile of 2026-12-25 (RTL ``3bc79f4``, see
 the tile route record) with the routed partition's netlist and SPEF in place of

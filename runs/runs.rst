@@ -179,3 +179,33 @@ reports' own lines, the diagnosis and the fix.
      - not run
      - slew repaired after hold repair
      - ``spmv_tile_route2.rst``
+   * - 2026-12-25, ``0c6a29e``, flow ``8616529``, build ``tile_r3``
+     - tile
+     - global route
+     - -2.8
+     - -3.7
+     - -2.8
+     - 0 (no spine edge over)
+     - not run
+     - 3,232 hold buffers
+     - ``spmv_tile_route3.rst``
+   * - 2026-12-25, ``0c6a29e``, flow ``8616529``, build ``tile_r3``
+     - tile
+     - detailed route (flow extraction)
+     - -7.9
+     - -54.8
+     - -2.9
+     - 0
+     - 0 router
+     - 26,524 cells placed, 75% utilization
+     - ``spmv_tile_route3.rst``
+   * - 2026-12-25, ``0c6a29e``, flow ``8616529``, build ``tile_r3``
+     - tile
+     - ECO round 1, rerouted (flow extraction)
+     - -4.8
+     - -8.4
+     - -6.6
+     - 0
+     - 0 router
+     - 10 resized, 23 cells added
+     - ``spmv_tile_route3.rst``

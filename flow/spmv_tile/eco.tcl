@@ -2,25 +2,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source flow/spmv_tile/setup.tcl
 source flow/lib/timing_summary.tcl
 
-# The routed database of the base run, repaired on its own extracted wires and
-# routed again where the repair touched it. The result is this variant's
+# The routed database of the base run, repaired on its own extraction (made in
+# a session of its own) and routed again where the repair touched it. The result is this variant's
 # 5_route.odb, from which the flow's fill, final report and GDS steps go on.
 load_design eco_start.odb eco_start.sdc
 
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
-
 set_propagated_clock [all_clocks]
-eco_extract eco_before
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+}
 timing_summary eco_before
 
-# each net's pins and their places, to count the nets that the repair changes
+# each net's pins and their places, to find the nets that the repair changes
 proc eco_net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -47,8 +40,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 source flow/spmv_tile/route_setup.tcl
 global_route -start_incremental
 unset_dont_use [get_lib_cells $::tile::hold_cells]
+# scan_mode stands under case analysis in the flow's constraints, so no repair
+# sees its port net, which spans the band from one side to the other. It is
+# freed for the slew repair and held again after it.
+unset_case_analysis [get_ports scan_mode]
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin $::env(TILE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN) -verbose
 
 # Hold repair leaves some endpoints where it finds no buffer that keeps
@@ -80,22 +78,19 @@ foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 
-# Every signal wire is drawn again on the updated guides. Rerouting only the
-# nets whose pins changed left broken connections and stopped the router.
-set changed 0
+# nets whose pins changed or moved lose their wires, and the router draws them
+# again beside the others
+set rerouted 0
 dict for {name terms} [eco_net_pins] {
   if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
-    incr changed
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
 }
-puts "eco: $changed nets changed"
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+puts "eco: $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 30 -verbose 1
@@ -103,8 +98,13 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_i
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-eco_extract eco_after
-timing_summary eco_after
-
+# The database is written before the extraction, which rewrites its wires.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_after.spef
+}
+timing_summary eco_after

@@ -11,73 +11,79 @@ column blocks in eight SRAM banks and returns finished rows on a 256-bit link. A
 register port on its own 250 MHz clock gives identification, counters and
 residue-error injection. The tile has 48 SRAM macros.
 
-![tile after routing](runs/spmv_tile_routed.png)
+![tile after routing](runs/spmv_tile_route3.png)
 
-The design is **not signed off**. The partition passes its own sign-off, also
-when rebuilt from a clean checkout by `make signoff`. The tile is routed at full
-size with scan, the partition's abstract in four placements and no router
-violations, and passes drc, lvs, IR drop, crossings, power and the bench, but
-misses timing, clock and slew limits, and flat timing across both levels fails.
-The open items are listed below and in `signoff/pending`.
+The design is **not signed off**, and release 1.0 has not been made. The
+partition (`spmv_lane`) gives SIGNOFF PASS. The tile (`spmv_tile`) is routed at
+full size with the partition's abstract in four placements, and passes drc, lvs,
+routing, IR drop, crossings, equivalence, power and the bench, but misses setup
+by 7.9 ps and hold by 2.9 ps, the clock limits, and slew on one unbuffered port
+net. Flat timing across both levels fails. The late change (uncorrectable rows)
+is made as an ECO on the signed-off partition database and passes every check of
+its sign-off but the record row. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets
 
-Figures from the runs in `runs/` (table in `runs/runs.rst`). Each names the commit of the
-RTL it was made on; the RTL is frozen at `0c6a29e`. Figures that rest on the
-typical-only SRAM views are estimates.
+Figures from the runs in `runs/` (table in `runs/runs.rst`). The RTL is frozen at
+`0c6a29e`; the tile figures are from build `tile_r3` of the flow at `8616529` and
+after (`runs/spmv_tile_route3.rst`). Figures that rest on the typical-only SRAM
+views are estimates.
 
-| Target | Specification | Measured | Run, commit | Status |
+| Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF (sign-off); tile: setup -823.3 ps at SS, hold -13.9 ps at SS and -10.5 ps at FF (sign-off) | `spmv_lane_route.rst`, `bfd3ec3`; `spmv_tile_route2.rst`, `0c6a29e` | partition met; tile missed |
-| Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes at both levels | `spmv_tile_route2.rst`, `0c6a29e` | met |
-| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; the worst failing paths run from the dealer's registers to the spine registers, and the fabric ports were not read one by one | `spmv_tile_route2.rst`, `0c6a29e` | tile timing missed |
-| Register port delays | 2 ns | in the tile SDC; met on the routed tile | `spmv_tile_route2.rst`, `0c6a29e` | met |
-| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% (`scripts/vt_share.py`) | `spmv_tile_route2.rst`, `0c6a29e` | met |
-| Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um | `spmv_tile_place.rst`, `3bc79f4` (floorplan unchanged) | met |
-| Partition starting utilization | 53% | 52.78% | `spmv_lane_place.rst`, `bfd3ec3` | met (within 1 point) |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile VDD 1.34%, VSS 1.37% (estimates, specified SRAM powers) | sign-off of each level, `spmv_tile_route2.rst` | met |
-| Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.785 (12.56 per cycle on 16 multipliers, estimate) | tile bench `test=workload`, `0c6a29e` | met |
-| Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency`, `bfd3ec3` | met |
-| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (31,221 placed with scan and 5,959 hold buffers); 80,956 in all levels | `spmv_tile_route2.rst`, `0c6a29e` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks); tile: SIGNOFF FAIL, 21 checks passed | `spmv_tile_route2.rst`, `0c6a29e` | partition met; tile missed |
-| Flat timing across both levels | clean at SS and FF | setup -823.3 ps at SS, hold -10.5 ps at FF | `spmv_tile_route2.rst`, `0c6a29e` | missed |
-| Late change (ECO) | signed off with outline and pins kept | not started | | open |
+| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile: setup -7.9 ps at SS (14 endpoints), hold -2.9 ps at FF (7 scan-shift endpoints) | `spmv_lane_route.rst`, `spmv_tile_route3.rst` | partition met; tile missed |
+| Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes at both levels | `spmv_tile_route3.rst` | met |
+| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival | `spmv_tile_route3.rst` | met in the SDC; tile timing missed as above |
+| Register port delays | 2 ns | in the tile SDC; met on the routed tile | `spmv_tile_route3.rst` | met |
+| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% (`scripts/vt_share.py`) | own checks on `tile_r3` | met |
+| Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um, measured on the final tile by `scripts/check_tile_floorplan.py` | own checks on `tile_r3` | met |
+| Partition starting utilization | 53% | 52.78% | `spmv_lane_place.rst` | met (within 1 point) |
+| Outlines at freeze | partition 11,614 um2, tile 76,681 um2 | 54.864 x 211.680 um and 276.912 um square | sign-off goals of both levels | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile within the top's 2% (sign-off `ir` passes; estimates, specified SRAM powers) | sign-off of each level | met |
+| Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.785 (12.56 per cycle on 16 multipliers, estimate), also with the late change | tile bench `test=workload` | met |
+| Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
+| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (26,524 placed with scan, repeaters and hold buffers) | `spmv_tile_route3.rst` | recorded; nothing padded or cut |
+| Sign-off of both levels | SIGNOFF PASS | partition: SIGNOFF PASS (29 checks); tile: SIGNOFF FAIL on slack, electrical and clocks | `spmv_tile_route3.rst` | partition met; tile missed |
+| Flat timing across both levels | clean at SS and FF | setup -7.9 ps at SS, hold -11.2 ps at FF (partition result register to spine register) | `flat_timing.rst` | missed |
+| Late change (ECO) | signed off with outline and pins kept | partition ECO: every check passes but `record`; pins, outline and placement unchanged, 4 gates added, 1 changed; equivalent to the patched RTL | `spmv_lane_eco.rst` | met but for the record row; tile with the ECO partition not built |
 
 ## Status
 
 - The RTL of both levels is frozen at commit `0c6a29e` (doc/plan.rst, RTL freeze).
   The tile bench (twelve runs, written from `doc/interface.rst`) and the partition
-  bench (four runs) pass, with 100% line and branch coverage; coverage runs in CI.
-  The partition's mutant score by its own bench alone is 26 of 30, just over the
-  bar of 85%.
-- `make signoff` ran from a clean checkout (`spmv_tile_route2.rst`). The partition
-  gives SIGNOFF PASS. The tile fails on: setup (-823.3 ps) and slew on the
-  dealer-to-spine nets, where a hold buffer was left driving a spine wire;
-  port-register skew (52.4 ps against 44.4) and clock-pin slew (102.8 ps against
-  60 at TT); scan hold paths within 14 ps; and equiv and rtl, because the flow
-  stitched the top's scan segments ahead of the first partition's scan inputs
-  (changed since, see below). Two items of configuration (structure,
-  the ir pending row) have been corrected since.
-- The tile's tree is built with the partitions and the accumulator banks off the
-  tree builder; afterwards the clock gates, the spine subtrees and the leaves
-  that miss the mean arrival are fed again at both corners (doc/plan.rst, Clock
-  trees; `runs/spmv_tile_clock.rst`).
-- Since that run the flow stitches the top's scan segments after the last
-  partition, so that only the tile's scan ports change; a placed build shifts
-  through all nine chains, but it has not been routed or signed off yet.
-- The next work is the east spine's track budget at global route (19 overflowed
-  gcell edges), an ECO stage on the routed tile for the remaining setup, hold and
-  slew, the clock-pin slew at gated registers, flat timing clean at both corners,
-  and the late change.
-- The project's own checks (`make own-checks`): SLVT share, four-state simulation
-  and flat timing pass on the partition; at the tile the SLVT share passes, flat
-  timing fails as above, and the scan shift passes through all nine chains once
-  the script's copy names were fixed (it failed in the `make signoff` run on that
-  fault). Port-register skew is sign-off's `clocks` check, so the project has no
-  script of its own for it; insertion delay is reported by the tile flow
-  (`flow/lib/tile_clock_report.tcl`).
-- `make signoff` keeps a stage whose stamp holds the content key of its level's
-  inputs (`scripts/stage_key.sh`), so file dates play no part.
+  bench (five runs) pass, with 100% line and branch coverage. The partition's
+  mutant score by its own bench is 27 of 30; the three survivors are equivalent
+  (`runs/spmv_lane_mutants.rst`).
+- The tile's east spine no longer overflows: the spine wires run through
+  repeaters fixed at each channel's foot in pin order and are closed to repair,
+  other logic is kept out of the channels, and the track budget is recounted with
+  straps and clock (doc/plan.rst, Main sizes and margins). Global route: setup
+  -2.8 ps, hold -2.8 ps, no overflow; hold buffers 3,232, down from 8,276
+  (`runs/spmv_tile_route3.rst`, by class).
+- The tile is not signed off. Open: setup -7.9 ps at SS and hold -2.9 ps at FF;
+  port-register skew 99 ps at SS against 44.4 ps (the register file's read-data
+  registers and the dealer's boundary registers) and clock-pin slew 64.6 ps at TT
+  against 60 ps on 23 pins; slew on the `scan_mode` port net, which the flow's
+  constraints hold by case analysis so that no repair buffers it. An ECO stage
+  on the routed tile (`make tile-eco`) repairs setup, hold and that slew; a first
+  version, which rerouted every net after extracting in the same session, broke
+  routing and lvs, and its corrected form is recorded in
+  `runs/spmv_tile_route3.rst`.
+- Flat timing across both levels fails by 11.2 ps of hold at FF on the partitions'
+  result registers to their spine registers, more than the 4 to 6 ps that the
+  partition's budget keeps (`runs/flat_timing.rst`).
+- The late change: specification (doc/interface.rst, Uncorrectable-row change),
+  model switch and Murphi runs, RTL patch (`eco/`), bench patch with directed
+  tests at both levels, a partition ECO stage (`make lane-eco`) and its sign-off
+  configuration with a `[frozen]` table. The tile has not been rebuilt or signed
+  off on the ECO partition's views, and flat timing with it has not run.
+- Own checks on the routed tile and partition: SLVT share, four-state simulation,
+  scan shift through all nine tile chains and eight partition chains, and the
+  tile floorplan check pass; flat timing fails as above.
+- `make handoff` writes the hand-off views into `build/handoff`
+  (doc/integration.rst).
+- `make signoff` was not run again from a clean checkout after these changes.
 
 ## Layout of the repository
 
@@ -93,6 +99,7 @@ typical-only SRAM views are estimates.
 | `scripts/` | the project's own checks (floorplan, four-state simulation, scan shift, SLVT share, flat timing), bump sources and stage keys |
 | `doc/` | the design plan, the interface specification, the design review and the protocol models |
 | `runs/` | run records, the table of runs and layout pictures |
+| `eco/` | the late change as patches to a copy of the frozen RTL and benches |
 | `tests/cases/` | inputs that the project writes for its own checks |
 
 ## Tools
@@ -134,6 +141,9 @@ and ends with a line `ci: N passed, N failed`.
 | `make lane-cts lane-route lane-final lane-abstract` | partition clock tree, routing, GDS and abstract views |
 | `make tile-synth tile-floorplan tile-place` | top flow through placement, with the partition's abstract |
 | `make tile-cts tile-grt tile-route tile-final` | top clock tree, global and detailed routing, GDS with the partition merged |
+| `make tile-eco` | repair of the routed top on its own extraction, in flow variant `eco` |
+| `make eco-rtl lane-eco` | patched RTL and benches in `build/eco`, and the partition ECO in flow variant `eco` |
+| `make handoff` | hand-off views in `build/handoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make bench` | lock, design and bench of both levels |
 | `make own-checks` | the project's own checks at both levels |
