@@ -93,3 +93,83 @@ same figures as sign-off's on the earlier tile (-823.3 ps and -10.5 ps)::
 
 The ECO stage resized 10 cells, added one slew buffer and 22 hold buffers, and
 changed 67 nets.
+
+Sign-off of the base run
+------------------------
+
+``signoff run signoff/spmv_tile.toml -j 8 --record`` on the base run's final
+database (``tile_variant = base``)::
+
+   SIGNOFF FAIL spmv_tile (not signed off): 23 passed; failed: equiv, rtl, levels, record; open: slack, clocks, electrical
+   fail setup/func/SS: -0.007908 ns (at least 0), u_acc_path0.issue[64]$_DFF_P_/QN to u_result_buffer1.tag[6]$_DFFE_PP_/D; 14 of 10974 endpoints miss, by 0.05149 ns in all
+   fail hold/func/FF: -0.002924 ns (at least 0), u_packer.g_entry[3].stored[71]$_DFF_P_/QN to u_spine1/lane_reset_n$_DFF_P_/SI; 7 of 10972 endpoints miss, by 0.01055 ns in all
+   fail slew/func/SS: 5 pins over; worst _32485_/A 0.7036 ns (at most 0.32), _32442_/B 0.4154 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.099411 ns (at most 0.0444), u_registers.read_data[16]$_SDFFCE_PN0P_/CLK at 0.6256, mean 0.5262; 30 of 823 port registers over
+   fail port_skew/func/FF/core_clk: 0.048927 ns (at most 0.0444), u_dealer.g_group[1].boundary[50]$_DFFE_PP_/CLK at 0.3589, mean 0.31; 61 of 823 port registers over
+   fail slew/func/TT: 64.606 ps (at most 60), u_dealer.g_group[2].dealt[16]$_DFF_P_/CLK; 23 of 4932 pins over
+
+equiv and rtl passed every item and failed only on their pending rows, which
+the run before this one's fixes had left and which are now removed; record
+failed on its pending row in the same way after writing the tile's row to
+``runs/signoff.csv``. levels failed because the partition's report in
+``build/signoff/spmv_lane`` was older than the tile's RTL files; the partition's
+sign-off of this session was written to another folder. drc, lvs, routing,
+crossings, ir, power, bench, coverage, mutants and gate-level runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``spmv_tile_route2.rst``
+     - This run
+   * - Setup at SS
+     - -823.3 ps, 33 endpoints
+     - -7.9 ps, 14 endpoints
+   * - Hold at FF
+     - -10.5 ps
+     - -2.9 ps
+   * - Slew over the limit
+     - 20 pins, up to 2.38 ns
+     - 5 pins, up to 0.70 ns (the ``scan_mode`` port net)
+   * - Port-register skew at SS
+     - 52.4 ps, 10 registers over
+     - 99.4 ps, 30 registers over
+   * - Clock-pin slew at TT
+     - 102.8 ps, 154 pins
+     - 64.6 ps, 23 pins
+   * - Hold buffers
+     - 8,276
+     - 3,232
+   * - Spine overflow at global route
+     - 19 gcell edges
+     - 0
+
+Causes left
+-----------
+
+- Port-register skew grew. The repeaters on long branches made those branches
+  cell-dominated, as intended, but they run later than the rest at SS, and the
+  leaf balancing within 40 um could not bring every leaf back (misses of up to
+  70 ps remained at the tree step). The worst registers are the register file's
+  read-data registers, 99 ps after the mean at SS.
+- Clock-pin slew at TT is 64.6 ps on 23 gated dealer registers, from 102.8 ps on
+  154 pins; the leaf cap removed the 60-register leaf, and the rest sit on
+  leaves that the tree builder made.
+- ``scan_mode`` is under case analysis in the flow's constraints, so neither
+  placement nor global-route repair buffers its port net, which spans the band.
+- Flat timing reads the partition result registers 84 ps before their spine
+  registers at FF (``runs/flat_timing.rst``).
+
+ECO stage
+---------
+
+The first ECO version extracted the routed database in its own session before
+repairing it. The extractor rewrites every wire of the database, so rerouting
+only the changed nets stopped with broken connections, and the version that
+then destroyed every wire and routed all again wrote a database that failed
+sign-off's routing (1,936 corner-spacing faults on M2 to M4) and lvs (7 M2
+shapes missing from the GDS), though its router reported 0 violations. Its
+timing on the flow's extraction was -4.8 ps of setup and -6.6 ps of hold after
+the full reroute. The stage now extracts in a session of its own, reroutes only
+the nets whose pins changed, writes its database before extracting again, and
+frees ``scan_mode`` from case analysis for its slew repair.
