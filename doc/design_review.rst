@@ -95,15 +95,15 @@ the partition bench (``tb/spmv_lane_tb.sv``) unless they name a flow step.
      - signoff ``ir`` at both levels
 
 The tests and runs named above pass on the RTL of commit ``3bc79f4``, and again on
-the frozen RTL of commit ``0c6a29e`` in the clean-checkout run of ``make signoff``
-(run record "Both levels from a clean checkout"), with one exception. Flat timing
-across both levels (finding 9) has run at SS and FF and fails, at -823.3 ps of
-setup and -10.5 ps of hold, on paths inside the top (dealer to spine registers and
-scan shift paths), so it shows no verdict on the spine-to-partition paths that
-the finding is about yet. The tile's IR drop (finding 10) passes sign-off at
-1.34% and 1.37% against the top's 2% share, and the crossings check at the tile
-(finding 12) passes. That run's global route showed 19 overflowed gcell edges at
-the foot of the east spine (finding 5), which the earlier tile runs did not.
+the frozen RTL of commit ``0c6a29e``, with one exception. Flat timing across both
+levels (finding 9) fails at FF by 11.2 ps of hold on the partitions' result
+registers to their spine registers, which the top clocks 84 ps later at FF, in
+the latest run (run record "Flat timing across both levels"), so finding 9 is
+not closed. The tile's global route of build ``tile_r3`` has no overflow in
+either spine, with the spine wires through foot repeaters and the track budget
+recounted with straps and clock (finding 5; run record "Tile with foot
+repeaters, closed spine channels and a buffered clock tree"). The tile's IR drop
+(finding 10) and crossings (finding 12) pass sign-off on the same tile.
 
 Second review
 -------------

@@ -3,7 +3,7 @@ HANDOFF_DIR ?= build/handoff
 # The ECO partition's database replaces the frozen one here once it exists.
 HANDOFF_LANE_RESULTS ?= build/spmv_lane/results/asap7/spmv_lane/base
 HANDOFF_LANE_REPORTS ?= $(subst /results/,/reports/,$(HANDOFF_LANE_RESULTS))
-HANDOFF_TILE_RESULTS ?= build/spmv_tile/results/asap7/spmv_tile/eco
+HANDOFF_TILE_RESULTS ?= build/spmv_tile/results/asap7/spmv_tile/base
 
 # Parasitics per corner as the flow writes them. The tile is timed at SS and FF only.
 HANDOFF_LANE_CORNERS = slow typ fast

@@ -209,3 +209,43 @@ reports' own lines, the diagnosis and the fix.
      - 0 router
      - 10 resized, 23 cells added
      - ``spmv_tile_route3.rst``
+   * - 2026-12-25, ``0c6a29e``, flow ``78d8968``, build ``tile_r3``
+     - tile
+     - whole sign-off of the base run
+     - -7.9 (sign-off)
+     - -51.5
+     - -2.9 (sign-off)
+     - 0
+     - 0 router, deck pass
+     - 26,524 cells placed, 289.6 mW (estimate)
+     - ``spmv_tile_route3.rst``
+   * - 2026-12-25, ``0c6a29e``, flow ``78d8968``, build ``tile_r3``
+     - both, flat
+     - flat timing
+     - -7.9
+     - not read
+     - -11.2
+     - --
+     - --
+     - --
+     - ``flat_timing.rst``
+   * - 2026-12-25, ``0c6a29e``, flow ``78d8968``, build ``tile_r3``
+     - tile
+     - ECO stage, corrected (stopped, DRT-1231)
+     - -7.9 (before)
+     - -54.8 (before)
+     - -2.9 (before)
+     - --
+     - not finished
+     - 119 nets changed
+     - ``spmv_tile_route3.rst``
+   * - 2026-12-25, patched RTL, ECO on ``bfd3ec3`` partition
+     - partition ECO
+     - routed, GDS, views, sign-off
+     - +15.0 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - --
+     - 0 router, deck pass
+     - 4 cells added, 1 resized
+     - ``spmv_lane_eco.rst``

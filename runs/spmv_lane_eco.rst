@@ -187,9 +187,10 @@ tests and the mutants (93.3%).
 Not done or failing
 -------------------
 
-* Sign-off ends in SIGNOFF FAIL on ``record`` alone: ``runs/signoff.csv has no
-  row for spmv_lane_eco``. The row is written by a run with ``--record``, which
-  was not made.
+* Sign-off ended in SIGNOFF FAIL on ``record`` alone, since ``runs/signoff.csv``
+  had no row for ``spmv_lane_eco``. A whole run with ``--record`` (29 checks
+  passed) then wrote the row and failed ``record`` only on the pending row that
+  stood for it, which is removed. No run after that has given the verdict.
 * The incremental route, with only the changed nets' wires destroyed, was not
   tried again on wires that extraction has not rewritten, so every ECO run
   still reroutes the whole partition.

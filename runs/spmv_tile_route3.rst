@@ -173,3 +173,22 @@ timing on the flow's extraction was -4.8 ps of setup and -6.6 ps of hold after
 the full reroute. The stage now extracts in a session of its own, reroutes only
 the nets whose pins changed, writes its database before extracting again, and
 frees ``scan_mode`` from case analysis for its slew repair.
+
+The corrected stage then ran once on the base run (``make tile-eco``, 8
+threads). On the separate extraction it read the base run's figures again
+(-7.9 ps setup at SS, -2.9 ps hold at FF), and the repair changed 119 nets. The
+detailed route stopped in its third pass::
+
+   [ERROR DRT-1231] Pin u_packer.g_entry\[7\].stored\[19\]$_DFF_P_/D does not have access point
+   Error: eco.tcl, 96 DRT-1231
+
+The pin belongs to a net that the repair did not touch. Destroying the wires of
+such nets as well and routing again is the next attempt; it was not made, so the
+tile has no ECO database and its sign-off reads the base run.
+
+Not checked
+-----------
+
+The tile was not rebuilt or signed off on the ECO partition's views. ``make
+signoff`` was not run from a clean checkout with these changes; the base run's
+stages were made by the flow's make targets in build ``tile_r3``.

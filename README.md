@@ -19,8 +19,9 @@ full size with the partition's abstract in four placements, and passes drc, lvs,
 routing, IR drop, crossings, equivalence, power and the bench, but misses setup
 by 7.9 ps and hold by 2.9 ps, the clock limits, and slew on one unbuffered port
 net. Flat timing across both levels fails. The late change (uncorrectable rows)
-is made as an ECO on the signed-off partition database and passes every check of
-its sign-off but the record row. The open items are listed below and in
+is made as an ECO on the signed-off partition database, and its sign-off passes
+29 checks with pins, outline and placement unchanged; its record row was written
+by that run, which failed only on the pending row that stood for it. The open items are listed below and in
 `signoff/pending`.
 
 ## Targets
@@ -46,7 +47,7 @@ views are estimates.
 | Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (26,524 placed with scan, repeaters and hold buffers) | `spmv_tile_route3.rst` | recorded; nothing padded or cut |
 | Sign-off of both levels | SIGNOFF PASS | partition: SIGNOFF PASS (29 checks); tile: SIGNOFF FAIL on slack, electrical and clocks | `spmv_tile_route3.rst` | partition met; tile missed |
 | Flat timing across both levels | clean at SS and FF | setup -7.9 ps at SS, hold -11.2 ps at FF (partition result register to spine register) | `flat_timing.rst` | missed |
-| Late change (ECO) | signed off with outline and pins kept | partition ECO: every check passes but `record`; pins, outline and placement unchanged, 4 gates added, 1 changed; equivalent to the patched RTL | `spmv_lane_eco.rst` | met but for the record row; tile with the ECO partition not built |
+| Late change (ECO) | signed off with outline and pins kept | partition ECO: 29 checks pass; `record` failed only on its pending row, and the run wrote the row; pins, outline and placement unchanged, 4 gates added, 1 changed; equivalent to the patched RTL | `spmv_lane_eco.rst` | partition met; tile with the ECO partition not built |
 
 ## Status
 
@@ -65,11 +66,11 @@ views are estimates.
   port-register skew 99 ps at SS against 44.4 ps (the register file's read-data
   registers and the dealer's boundary registers) and clock-pin slew 64.6 ps at TT
   against 60 ps on 23 pins; slew on the `scan_mode` port net, which the flow's
-  constraints hold by case analysis so that no repair buffers it. An ECO stage
-  on the routed tile (`make tile-eco`) repairs setup, hold and that slew; a first
-  version, which rerouted every net after extracting in the same session, broke
-  routing and lvs, and its corrected form is recorded in
-  `runs/spmv_tile_route3.rst`.
+  constraints hold by case analysis so that no repair buffers it. The ECO stage
+  on the routed tile (`make tile-eco`) has not produced a database yet: its first
+  version broke routing and lvs (the extractor had rewritten the wires in the
+  same session), and the corrected version stopped in detailed routing on a pin
+  without an access point (DRT-1231), `runs/spmv_tile_route3.rst`.
 - Flat timing across both levels fails by 11.2 ps of hold at FF on the partitions'
   result registers to their spine registers, more than the 4 to 6 ps that the
   partition's budget keeps (`runs/flat_timing.rst`).
