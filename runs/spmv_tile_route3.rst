@@ -113,7 +113,9 @@ the run before this one's fixes had left and which are now removed; record
 failed on its pending row in the same way after writing the tile's row to
 ``runs/signoff.csv``. levels failed because the partition's report in
 ``build/signoff/spmv_lane`` was older than the tile's RTL files; the partition's
-sign-off of this session was written to another folder. drc, lvs, routing,
+sign-off of this session was written to another folder. Once the partition was
+signed off again into that folder (SIGNOFF PASS, 29 checks), ``--only
+levels,equiv`` on the same tile passed both (6 of 6 and 1 of 1). drc, lvs, routing,
 crossings, ir, power, bench, coverage, mutants and gate-level runs pass.
 
 .. list-table::
