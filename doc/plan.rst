@@ -418,6 +418,16 @@ The RTL of both levels was frozen at commit ``0c6a29e``. A later change to it ne
 a reason from a report, a review finding or a failing test, written in its commit.
 Coverage of lines and branches joins CI from the freeze on.
 
+Two items are left in the frozen RTL as they are. The partitions' ``sts_row_done``
+outputs are not read at the top, because the tile counts rows from its result
+slots (ROWS), and they stay on the partition as part of its status interface and
+its own bench; the flat timing script notes them as open nets. ``csr_ack`` is the
+acknowledge register gated by the register port's reset, one AND gate after the
+register, so that the acknowledge falls with the reset, one edge ahead of its
+register, and the port shows no acknowledge while its logic is in reset. The
+handshake is asynchronous, so the master takes ``csr_ack`` through its own
+synchronizer, and the path is met against the 2 ns budget.
+
 Uncorrectable-row change
 ------------------------
 
