@@ -117,7 +117,7 @@ asynchronous clear of the two reset synchronizers off, and these four flip-flops
 are not on a chain. Chains invert data where the scan flip-flop has only an
 inverting output, so a pattern must be compared against each chain's polarity.
 
-.. list-table:: Chains of the handed-off netlist (``runs/spmv_tile_route2.rst``)
+.. list-table:: Chains of the handed-off netlist (``runs/spmv_tile_route3.rst``)
    :header-rows: 1
 
    * - Chain
@@ -147,9 +147,9 @@ inverting output, so a pattern must be compared against each chain's polarity.
 
 Each core chain holds the top's own segment
 of 609 or 610 flip-flops and chain k of each partition (334 or 335 flip-flops).
-In the handed-off netlist the top's segment comes first, ahead of ``u_lane0``.
-The flow now stitches it after ``u_lane3`` (design plan, section Test), which
-changes no tile port and no chain length, but that build has not been routed.
+The top's segment follows chain k of ``u_lane3`` (design plan, section Test),
+from ``u_lane0`` through ``u_lane3`` and then the top, so that the partitions'
+scan inputs stay as the RTL has them.
 
 Outline and pins
 ----------------
@@ -158,7 +158,7 @@ The tile is 276.912 um square with its origin at the lower left corner. It route
 signals on M1 to M7, and M8 and M9 carry the power mesh that the bumps feed, so no
 chip-level signal crosses the tile. Signal pins are 0.192 um deep on the die edge.
 The pin positions below are those of the routed tile of
-``runs/spmv_tile_route2.rst``.
+``runs/spmv_tile_route3.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ The pin positions below are those of the routed tile of
 The south edge order is the mesh stop's, and the full list is written by
 ``make handoff`` (see Hand-off files). The north edge has no pins.
 
-.. list-table:: Partition placements (``runs/spmv_tile_route2.rst``)
+.. list-table:: Partition placements (``runs/spmv_tile_route3.rst``)
    :header-rows: 1
 
    * - Instance
@@ -292,13 +292,13 @@ drops add.
    * - top
      - 2%
      - 12.6 mV
-     - VDD 1.34%, VSS 1.37%, worst 8.6 mV at ``u_lane1``
-     - ``runs/spmv_tile_route2.rst``
+     - VDD 1.64%, VSS 1.56%, worst 10.4 mV at the east spine's foot repeaters
+     - ``runs/spmv_tile_route3.rst``
 
 The SRAM powers at 1.125 GHz are 1.0 mW for each 256x32 bank, 1.4 mW for each
 128x64 replay buffer and 1.8 mW for each 256x64 accumulator bank, 57.6 mW for the
-48 macros. The tile draws 290.9 mW at SS, 274.5 mW of it in the partitions and
-the banks (estimate, ``runs/spmv_tile_route2.rst``). One partition draws 58.7 mW
+48 macros. The tile draws 289.6 mW at SS, most of it in the partitions and the
+banks (estimate, ``runs/spmv_tile_route3.rst``). One partition draws 58.7 mW
 in its own sign-off (estimate, ``runs/spmv_lane_signoff.txt``).
 
 Partition budget
@@ -349,20 +349,20 @@ At the clock tree the spine registers stood -9.7 to +18.2 ps from the partitions
 port registers at SS and +12.0 to +29.9 ps at FF (placement parasitics,
 ``runs/spmv_tile_clock.rst``, second full run).
 
-Flat timing across both levels on the routed tile reads setup -823.3 ps at SS and
-hold -10.5 ps at FF (``runs/spmv_tile_route2.rst``). The worst setup paths run
-from the dealer to the spine registers and the worst hold paths between
-neighbouring spine registers in shift mode, both inside the top. A clean flat run,
-which would show every boundary path within the budget in all four placements, has
-not been made.
+Flat timing across both levels on the routed tile reads setup -7.9 ps at SS and
+hold -11.2 ps at FF (``runs/flat_timing.rst``). The worst setup path lies inside
+the top. The worst hold paths run from a partition's result registers to its
+spine registers, which the top clocks 84 ps later at FF, so the four placements
+do not yet hold the partition's output hold budget. A clean flat run has not
+been made.
 
 Timing at the tile ports
 ------------------------
 
 Tile port delays count from the mean clock arrival at the tile's own registers,
 as the partition's do. The chip must therefore clock the mesh stop's registers at
-that arrival, which is 536.4 ps after ``core_clk`` at SS on the routed tile
-(``runs/spmv_tile_route2.rst``).
+that arrival, which is 526.2 ps after ``core_clk`` at SS on the routed tile
+(``runs/spmv_tile_route3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +404,7 @@ within 4 ns, with no hold check. The register port's crossings are bounded at
 888 ps inside the tile. Setup uncertainty is 27 ps and hold uncertainty 8 ps on
 both clocks, with 5% on-chip variation on cells and nets.
 
-.. list-table:: Port timing on the routed tile (``runs/spmv_tile_route2.rst``)
+.. list-table:: Port timing on the routed tile (``runs/spmv_tile_route3.rst``)
    :header-rows: 1
 
    * - Item
@@ -412,12 +412,13 @@ both clocks, with 5% on-chip variation on cells and nets.
    * - Register port
      - met
    * - Fabric ports
-     - not reported one by one, since the tile's worst setup paths (-823.3 ps at
-       SS) lie inside the top
-   * - Hold from the scan inputs
-     - -13.9 ps at SS on 5 paths
+     - not reported one by one; the tile's worst setup path (-7.9 ps at SS) lies
+       inside the top
+   * - Hold
+     - -2.9 ps at FF on 7 scan-shift paths inside the top
    * - Port registers from the mean arrival
-     - 52.4 ps at SS against 44.4 ps, 10 of 822 registers over
+     - 99.4 ps at SS against 44.4 ps, 30 of 823 registers over; 48.9 ps at FF,
+       61 over
 
 Performance
 -----------
@@ -499,9 +500,9 @@ ideal clock edge and the tile's inputs read large false hold violations.
 Open items
 ----------
 
-The design is not signed off. The partition gives SIGNOFF PASS and the tile
-SIGNOFF FAIL with 21 checks passed, in the ``make signoff`` run of
-``runs/spmv_tile_route2.rst``. The hand-off is built from that run's databases.
+The design is not signed off. The partition gives SIGNOFF PASS, and the tile
+SIGNOFF FAIL with 23 checks passed and slack, electrical and clocks open
+(``runs/spmv_tile_route3.rst``). The hand-off is built from those databases.
 
 .. list-table::
    :header-rows: 1
@@ -509,21 +510,20 @@ SIGNOFF FAIL with 21 checks passed, in the ``make signoff`` run of
    * - Item
      - State
    * - Tile setup and slew
-     - -823.3 ps at SS on dealer-to-spine nets, slew up to 2.38 ns against 0.32 ns
-       on 20 pins of the same nets
+     - -7.9 ps at SS on 14 endpoints; slew 0.70 ns against 0.32 ns on the
+       ``scan_mode`` port net, which is not buffered
    * - Tile hold
-     - -13.9 ps at SS from scan inputs, -10.5 ps at FF on shift paths in the spines
+     - -2.9 ps at FF on 7 scan-shift paths
    * - Tile clocks
-     - port-register skew as above, clock-pin slew 102.8 ps at TT against 60 ps
-       on 154 of 4,932 pins
-   * - Tile equivalence and RTL match
-     - fail on ``u_lane0/scan_in[0]`` to ``[7]`` because of the scan stitch
-       order, since changed in the flow and not yet routed
+     - port-register skew as above, clock-pin slew 64.6 ps at TT against 60 ps
+       on 23 of 4,932 pins
    * - Flat timing across both levels
      - fails as above
    * - Late change (uncorrectable rows)
-     - the ECO partition has not been built, so every partition view is the
-       frozen release's
+     - the ECO partition is built and passes its sign-off checks
+       (``runs/spmv_lane_eco.rst``), and ``make handoff
+       HANDOFF_LANE_RESULTS=build/spmv_lane/results/asap7/spmv_lane/eco`` names
+       its views; the tile has not been merged or signed off with it
    * - SRAM layout
      - the kit's SRAM views have no layout, so the tile GDS holds the 48 macros
        as empty cells, to be replaced by the chip's memory views

@@ -116,7 +116,9 @@ failed on its pending row in the same way after writing the tile's row to
 sign-off of this session was written to another folder. Once the partition was
 signed off again into that folder (SIGNOFF PASS, 29 checks), ``--only
 levels,equiv`` on the same tile passed both (6 of 6 and 1 of 1). drc, lvs, routing,
-crossings, ir, power, bench, coverage, mutants and gate-level runs pass.
+crossings, ir (VDD 1.64%, VSS 1.56% against the top's 2%, worst at the east
+spine's foot repeaters; 1.34% and 1.37% before), power (289.6 mW at SS,
+estimate), bench, coverage, mutants and gate-level runs pass.
 
 .. list-table::
    :header-rows: 1

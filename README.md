@@ -41,7 +41,7 @@ views are estimates.
 | Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um, measured on the final tile by `scripts/check_tile_floorplan.py` | own checks on `tile_r3` | met |
 | Partition starting utilization | 53% | 52.78% | `spmv_lane_place.rst` | met (within 1 point) |
 | Outlines at freeze | partition 11,614 um2, tile 76,681 um2 | 54.864 x 211.680 um and 276.912 um square | sign-off goals of both levels | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile within the top's 2% (sign-off `ir` passes; estimates, specified SRAM powers) | sign-off of each level | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile VDD 1.64%, VSS 1.56%, worst at the east spine's foot repeaters (estimates, specified SRAM powers) | sign-off of each level, `spmv_tile_route3.rst` | met |
 | Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.785 (12.56 per cycle on 16 multipliers, estimate), also with the late change | tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
 | Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (26,524 placed with scan, repeaters and hold buffers) | `spmv_tile_route3.rst` | recorded; nothing padded or cut |
