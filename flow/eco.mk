@@ -45,3 +45,20 @@ lane-eco: lane-eco-netlist
 		$(call lane_run,flow/spmv_lane/abstract.tcl,6_final,FLOW_VARIANT=eco CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner) || exit 1; \
 	done
 	python3 flow/lib/layout_image.py $(LANE_ECO_RESULTS)/6_final.def $(LANE_ECO_REPORTS)/6_final.png $(LANE_LEFS)
+
+# The tile on the partition's ECO. The partition keeps its pins and outline,
+# so the tile's routed database is the closure variant's, unchanged; it goes
+# through the flow's fill, final report and GDS steps again with the ECO
+# partition's views and layout.
+TILE_LANE_ECO_VARIANT = eco
+TILE_LANE_ECO_RESULTS = $(TILE_WORK)/results/asap7/spmv_tile/$(TILE_LANE_ECO_VARIANT)
+TILE_LANE_ECO_REPORTS = $(TILE_WORK)/reports/asap7/spmv_tile/$(TILE_LANE_ECO_VARIANT)
+
+.PHONY: tile-lane-eco
+
+tile-lane-eco:
+	rm -rf $(TILE_LANE_ECO_RESULTS) $(TILE_LANE_ECO_REPORTS) $(TILE_WORK)/logs/asap7/spmv_tile/$(TILE_LANE_ECO_VARIANT)
+	mkdir -p $(TILE_LANE_ECO_RESULTS)
+	cp $(TILE_ECO_RESULTS)/5_route.odb $(TILE_ECO_RESULTS)/5_route.sdc $(TILE_LANE_ECO_RESULTS)/
+	$(MAKE) --no-print-directory -f flow/tile.mk tile-final TILE_LANE_VIEWS=$(LANE_ECO_RESULTS) \
+		TILE_ORFS_VARIANT=$(TILE_LANE_ECO_VARIANT)

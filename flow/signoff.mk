@@ -1,11 +1,11 @@
 OWN_LANE_RESULTS ?= build/spmv_lane/results/asap7/spmv_lane/base
-OWN_TILE_RESULTS ?= build/spmv_tile/results/asap7/spmv_tile/base
+OWN_TILE_RESULTS ?= build/spmv_tile/results/asap7/spmv_tile/closure
 OWN_THREADS ?= 4
 
 # stages of each level, in order; a tile stage that flow/tile.mk does not yet
 # define is left out here, and the tile's sign-off then fails on its missing layout
 SIGNOFF_LANE_STAGES = lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
-SIGNOFF_TILE_FLOW = tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final
+SIGNOFF_TILE_FLOW = tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco
 SIGNOFF_TILE_DEFINED := $(shell sed -n 's/^\(tile-[a-z-]*\):.*/\1/p' flow/tile.mk 2>/dev/null)
 SIGNOFF_TILE_STAGES = $(foreach stage,$(SIGNOFF_TILE_FLOW),$(filter $(stage),$(SIGNOFF_TILE_DEFINED)))
 

@@ -11,13 +11,16 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 TILE_LANE_VIEWS ?= build/spmv_lane/results/asap7/spmv_lane/base
 TILE_LANE_REPORTS ?= build/spmv_lane/reports/asap7/spmv_lane/base
 
+# The flow's stages write the variant TILE_ORFS_VARIANT, base unless named.
 TILE_WORK = build/spmv_tile
-TILE_RESULTS = $(TILE_WORK)/results/asap7/spmv_tile/base
-TILE_REPORTS = $(TILE_WORK)/reports/asap7/spmv_tile/base
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TILE_ORFS_VARIANT ?= base
+TILE_RESULTS = $(TILE_WORK)/results/asap7/spmv_tile/$(TILE_ORFS_VARIANT)
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/spmv_tile/$(TILE_ORFS_VARIANT)
+TILE_ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/spmv_tile/config.mk WORK_HOME=$(TILE_WORK) \
 	NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	TILE_LANE_VIEWS=$(TILE_LANE_VIEWS)
+TILE_ORFS = $(TILE_ORFS_COMMON) FLOW_VARIANT=$(TILE_ORFS_VARIANT)
 
 .PHONY: tile-views tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-bumps tile-early tile-early-ci
 
@@ -65,26 +68,47 @@ tile-route: tile-views
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The last violations are repaired on the routed database in a variant of its
-# own, which then goes through the flow's fill, final report and GDS steps.
-# TILE_ECO_START names the routed database a round starts from, the base run's
-# by default, and TILE_ECO_VARIANT the variant it writes.
-TILE_ECO_VARIANT ?= eco
-TILE_ECO_START ?= $(TILE_RESULTS)
+# own, in two rounds, each on the extraction of the database before it: the
+# clock round (eco_clock.tcl) and the timing round (eco.tcl). The variant then
+# goes through the flow's fill, final report and GDS steps. TILE_ECO_START
+# names the routed database the stage starts from, the base run's by default,
+# and TILE_ECO_VARIANT the variant it writes.
+TILE_ECO_VARIANT ?= closure
+TILE_ECO_START ?= $(TILE_WORK)/results/asap7/spmv_tile/base
 TILE_ECO_HOLD_MARGIN ?= 6
 TILE_ECO_SETUP_MARGIN ?= 4
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/spmv_tile/$(TILE_ECO_VARIANT)
 TILE_ECO_REPORTS = $(TILE_WORK)/reports/asap7/spmv_tile/$(TILE_ECO_VARIANT)
+TILE_ECO_LOGS = $(TILE_WORK)/logs/asap7/spmv_tile/$(TILE_ECO_VARIANT)
+TILE_ECO_ORFS = $(TILE_ORFS_COMMON) FLOW_VARIANT=$(TILE_ECO_VARIANT) \
+	TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN)
+
+# One ECO round, $(1) the script and $(2) its log's name. Where the router stops
+# on a pin without an access point (DRT-1231), the pin is listed and the round
+# runs again with its net's wires drawn again too, at most three times.
+define tile_eco_round
+	rm -f $(TILE_ECO_RESULTS)/$(2)_access.txt
+	for attempt in 1 2 3; do \
+		$(TILE_ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) \
+			TILE_ECO_ACCESS_PINS=$(abspath $(TILE_ECO_RESULTS))/$(2)_access.txt && break; \
+		pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TILE_ECO_LOGS)/$(2).log | tr -d '\\' | sort -u); \
+		if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
+		echo "$$pins" >> $(TILE_ECO_RESULTS)/$(2)_access.txt; \
+		echo "$(2): attempt $$attempt stopped on pins without access: $$pins"; \
+	done
+endef
 
 tile-eco: tile-views
-	mkdir -p $(TILE_ECO_RESULTS) $(TILE_WORK)/logs/asap7/spmv_tile/$(TILE_ECO_VARIANT) $(TILE_ECO_REPORTS)
+	mkdir -p $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS) $(TILE_ECO_REPORTS)
 	cp $(TILE_ECO_START)/5_route.odb $(TILE_ECO_RESULTS)/eco_start.odb
 	cp $(TILE_ECO_START)/5_route.sdc $(TILE_ECO_RESULTS)/eco_start.sdc
-	$(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT) run RUN_SCRIPT=flow/spmv_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN)
-	$(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT) do-finish
-	$(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT) do-gds
-	$(TILE_ORFS) FLOW_VARIANT=$(TILE_ECO_VARIANT) run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_start TILE_ECO_DB=eco_start
+	$(call tile_eco_round,flow/spmv_tile/eco_clock.tcl,5_4_eco_clock)
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_clock TILE_ECO_DB=eco_clock
+	$(call tile_eco_round,flow/spmv_tile/eco.tcl,5_4_eco)
+	$(TILE_ECO_ORFS) do-finish
+	$(TILE_ECO_ORFS) do-gds
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report
 	python3 flow/lib/layout_image.py $(TILE_ECO_RESULTS)/6_final.def $(TILE_ECO_REPORTS)/6_final.png $(TILE_LEFS)
 
 tile-final: tile-views

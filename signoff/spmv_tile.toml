@@ -30,10 +30,8 @@ model = ["sim/fakeram_256x64.v"]
 # another folder with -D lane_views=FOLDER.
 [vars]
 lane_views = "build/spmv_lane/results/asap7/spmv_lane/base"
-# The base run's routed database. The ECO stage's databases (variants eco and
-# eco2) fail routing and lvs, since their full reroute leaves corner-spacing
-# faults that the router's own check does not report.
-tile_variant = "base"
+# The routed tile after the ECO stage's clock and timing rounds (make tile-eco).
+tile_variant = "closure"
 
 [[macro]]
 name = "spmv_lane"

@@ -8,7 +8,7 @@ odb = "build/spmv_tile/results/asap7/spmv_tile/eco/6_final.odb"
 gds = "build/spmv_tile/results/asap7/spmv_tile/eco/6_final.gds"
 
 [frozen]
-start = "build/spmv_tile/results/asap7/spmv_tile/base/6_final.odb"
+start = "build/spmv_tile/results/asap7/spmv_tile/closure/6_final.odb"
 keep = ["pins", "outline"]
 reason = "the tile takes the partition's ECO views in the signed-off floorplan, and the mesh stop abuts its pins"
 

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/lib/timing_summary.tcl
+source flow/lib/eco_nets.tcl
 
 # The signed-off routed partition, changed to the ECO netlist's logic. The
 # change itself is written by flow/spmv_lane/eco_netlist.py next to that netlist.
@@ -59,13 +60,6 @@ proc eco_root {net} {
       return $net
     }
     set net [[$inst findITerm A] getNet]
-  }
-}
-
-proc eco_unroute {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
   }
 }
 
@@ -200,21 +194,6 @@ puts [format "eco: %.1f um2 free of %.1f um2 of rows within 10 um of the %d chan
   [expr {double([lindex $window 2] - [lindex $window 0]) / $micron}] \
   [expr {double([lindex $window 3] - [lindex $window 1]) / $micron}] $new_area]
 
-# each net's pins, to find the nets that the change touches
-proc eco_net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-
 remove_fillers
 set before [eco_net_pins $block]
 set old_insts {}
@@ -347,12 +326,7 @@ if {[llength $moved] > 0} {
 }
 
 # nets whose pins changed
-set changed {}
-dict for {name terms} [eco_net_pins $block] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
-    lappend changed $name
-  }
-}
+set changed [eco_changed_nets $block $before]
 puts "eco: [llength $changed] nets changed: [lsort $changed]"
 
 # Every signal wire is drawn again, the unchanged nets on their signed-off

@@ -1,44 +1,47 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/spmv_tile/setup.tcl
 source flow/lib/timing_summary.tcl
+source flow/lib/tile_clock.tcl
+source flow/lib/tile_clock_eco.tcl
+source flow/lib/eco_nets.tcl
 
-# The routed database of the base run, repaired on its own extraction (made in
-# a session of its own) and routed again where the repair touched it. The result is this variant's
-# 5_route.odb, from which the flow's fill, final report and GDS steps go on.
-load_design eco_start.odb eco_start.sdc
+# Second round of the ECO stage: the database of the clock round, repaired on
+# its own extraction (made in a session of its own) and routed again where the
+# repair touched it. The result is this variant's 5_route.odb, from which the
+# flow's fill, final report and GDS steps go on.
+load_design eco_clock.odb eco_clock.sdc
+set block [ord::get_db_block]
 
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_clock.spef
 }
 timing_summary eco_before
 
-# each net's pins and their places, to find the nets that the repair changes
-proc eco_net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-
 remove_fillers
-set before [eco_net_pins]
+set before_nets [eco_net_pins $block]
+set before_insts [eco_inst_places $block]
 set placed {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend placed $inst
   }
 }
-
 source flow/spmv_tile/route_setup.tcl
 global_route -start_incremental
+
+# port registers that the clock round left off the mean arrival
+set target [clock_eco::register_mean core_clk]
+puts "clock_eco: registers' mean arrival $target"
+set registers [clock_eco::port_registers core_clk $::tile::port_patterns]
+set moved [clock_eco::move_port_registers $registers $target $::tile::eco_port_tolerance \
+  $::tile::eco_port_good $::tile::clock_reach $::tile::leaf_capacity {}]
+# those left without a leaf try once more at half as far again
+lappend moved {*}[clock_eco::move_port_registers $registers $target $::tile::eco_port_tolerance \
+  $::tile::eco_port_good [expr {1.5 * $::tile::clock_reach}] $::tile::leaf_capacity $moved]
+clock_eco::delay_early_registers $registers $target $::tile::eco_port_tolerance $::tile::eco_delay_buffer \
+  $moved
+
 unset_dont_use [get_lib_cells $::tile::hold_cells]
 # scan_mode stands under case analysis in the flow's constraints, so no repair
 # sees its port net, which spans the band from one side to the other. It is
@@ -47,6 +50,13 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(TILE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# The partition's fast view gives its outputs about 15 ps more delay than its
+# netlist does when timed flat with the tile (runs/flat_timing.rst), so a hold
+# path from a partition output met at the top can miss flat. Hold repair runs
+# with the partitions' early delays derated, which asks those paths for that
+# much more hold slack; no other path changes.
+set_timing_derate -early -cell_delay $::tile::lane_early_derate [get_cells $::tile::lanes]
 repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN) -verbose
 
 # Hold repair leaves some endpoints where it finds no buffer that keeps
@@ -68,33 +78,12 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts "eco: round $round, [llength $pins] hold endpoints given a delay cell"
 }
+timing_summary eco_repaired_derated
+unset_timing_derate
+timing_summary eco_repaired
 
-# only new and resized cells move in legalization
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-
-# nets whose pins changed or moved lose their wires, and the router draws them
-# again beside the others
-set rerouted 0
-dict for {name terms} [eco_net_pins] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 30 -verbose 1
-
+eco_route $block $before_nets $before_insts $placed $::env(TILE_ECO_ACCESS_PINS) $::tile::eco_neighbour_reach \
+  $::env(REPORTS_DIR)/5_route_drc_eco.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -62,6 +62,26 @@ namespace eval tile {
   # serve hold repair: one of them stands for two or three buffers.
   variable hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+  # ECO stage. Clock: a tree net whose registers' clock pins see more than
+  # eco_sink_slew ps at the slow corner (the limit is 60 ps at the typical
+  # corner, where slews read about 4% less) is cut into groups of
+  # eco_sink_group loads. A port register more than eco_port_tolerance ps off
+  # the registers' mean arrival (the limit is 44.4 ps) moves to a leaf within
+  # clock_reach um that is eco_port_good ps off it at most; one still early is
+  # clocked through an eco_delay_buffer.
+  variable eco_sink_slew 58.0
+  variable eco_sink_group 16
+  variable eco_port_tolerance 36.0
+  variable eco_port_good 28.0
+  variable eco_delay_buffer BUFx6f_ASAP7_75t_R
+  variable port_patterns {fab_* csr_* scan_in* scan_out*}
+  # Hold repair derates the partitions' early delays by this factor: their
+  # fast view's clock-to-output arcs, about 200 ps, read about 15 ps longer
+  # than the netlist timed flat.
+  variable lane_early_derate 0.9
+  # nets of cells within this many um beside a changed cell are routed again
+  variable eco_neighbour_reach 1.0
+
   # pins
   variable south_layer M5
   variable south_group_pitch 0.192
