@@ -229,6 +229,43 @@ with fewer than 24 registers, since one leaf with 62 registers gave 100 ps of
 clock-pin slew at TT. Hold repair at the tile may use the kit's delay cells
 (HB1xp67 to HB4xp67), which the platform's list of unused cells otherwise bars.
 
+Closure ECO at the tile
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The last misses of the routed tile are repaired on its routed database by
+``make tile-eco``, in two rounds, each timed on the extraction of the database
+before it, made in a session of its own:
+
+- Clock round (``flow/spmv_tile/eco_clock.tcl``). A leaf net whose registers'
+  clock pins see more than 58 ps of slew at SS (the limit is 60 ps at TT, where
+  the slews read about 4% less) is cut into groups of near registers, each group
+  beyond the first driven by a copy of the leaf buffer fed from the buffer's own
+  input net. Each port register (one that a fabric, register-port or scan port
+  reaches, or that reaches one) more than 36 ps off the mean clock arrival of
+  all core_clk registers in a corner moves to an ungated leaf within 40 um whose
+  registers are no more than 28 ps off it at both corners, and one still early
+  at both corners is clocked through a BUFx6f of its own, one for the early
+  registers of each leaf. Nets that feed buffers only are left alone, since a
+  slow branch feeds hundreds of registers.
+- Timing round (``flow/spmv_tile/eco.tcl``). The same port-register step on the
+  new extraction (with 60 um for registers that found no leaf within 40 um),
+  then slew repair with ``scan_mode`` freed from case analysis (the flow's
+  constraints hold it at 0, so no repair sees its port net otherwise), setup
+  repair with a 4 ps margin and hold repair with a 6 ps margin. Hold repair runs
+  with the partitions' early cell delays derated by 10%: timed flat, the paths
+  from a partition's output registers to the spine read 15 ps less hold slack
+  than the tile reads on the partition's fast view (runs/flat_timing.rst), and
+  the derate asks exactly those paths for that much more.
+
+In each round only new and resized cells are legalized, every other cell
+locked, and only the nets whose pins changed or moved, the nets of the cells
+within 1 um beside a new or resized cell (whose pin access the new cell may
+take), and the nets of any pin that an earlier attempt's router found no
+access point for (DRT-1231, after which the round runs again, at most three
+times) lose their wires and are routed again. The variant ``closure`` then goes
+through the flow's fill, final report and GDS steps, and is the tile that
+sign-off reads.
+
 Register port
 -------------
 

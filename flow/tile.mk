@@ -91,7 +91,7 @@ define tile_eco_round
 	for attempt in 1 2 3; do \
 		$(TILE_ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) \
 			TILE_ECO_ACCESS_PINS=$(abspath $(TILE_ECO_RESULTS))/$(2)_access.txt && break; \
-		pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TILE_ECO_LOGS)/$(2).log | tr -d '\\' | sort -u); \
+		pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TILE_ECO_LOGS)/$(2).log | sort -u); \
 		if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
 		echo "$$pins" >> $(TILE_ECO_RESULTS)/$(2)_access.txt; \
 		echo "$(2): attempt $$attempt stopped on pins without access: $$pins"; \

@@ -112,7 +112,12 @@ proc eco_access_nets {block path} {
     set line [string trim $line]
     if {$line eq ""} continue
     set slash [string last / $line]
-    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    set name [string range $line 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      # the database keeps the synthesized names' escaped brackets
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: no instance for the pin $line"
     }
