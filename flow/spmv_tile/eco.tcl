@@ -52,11 +52,14 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(TILE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 
 # The partition's fast view gives its outputs about 15 ps more delay than its
-# netlist does when timed flat with the tile (runs/flat_timing.rst), so a hold
-# path from a partition output met at the top can miss flat. Hold repair runs
-# with the partitions' early delays derated, which asks those paths for that
-# much more hold slack; no other path changes.
-set_timing_derate -early -cell_delay $::tile::lane_early_derate [get_cells $::tile::lanes]
+# netlist does when timed flat with the tile (runs/spmv_tile_closure.rst), so a
+# hold path from a partition output met at the top can miss flat. Hold repair
+# runs with the partitions' early delays derated further, which asks those
+# paths for that much more hold slack; no other path changes. An instance's
+# derate replaces the constraints' own, so it is their early derate times the
+# extra factor, and the constraints' value is set back after the repair.
+set_timing_derate -early -cell_delay [expr {$::tile::ocv_early * $::tile::lane_early_derate}] \
+  [get_cells $::tile::lanes]
 repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN) -verbose
 
 # Hold repair leaves some endpoints where it finds no buffer that keeps
@@ -79,7 +82,7 @@ for {set round 0} {$round < 4} {incr round} {
   puts "eco: round $round, [llength $pins] hold endpoints given a delay cell"
 }
 timing_summary eco_repaired_derated
-unset_timing_derate
+set_timing_derate -early -cell_delay $::tile::ocv_early [get_cells $::tile::lanes]
 timing_summary eco_repaired
 
 eco_route $block $before_nets $before_insts $placed $::env(TILE_ECO_ACCESS_PINS) $::tile::eco_neighbour_reach \

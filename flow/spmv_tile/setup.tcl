@@ -75,12 +75,14 @@ namespace eval tile {
   variable eco_port_good 28.0
   variable eco_delay_buffer BUFx6f_ASAP7_75t_R
   variable port_patterns {fab_* csr_* scan_in* scan_out*}
-  # Hold repair derates the partitions' early delays by this factor: their
-  # fast view's clock-to-output arcs, about 200 ps, read about 15 ps longer
-  # than the netlist timed flat.
+  # Hold repair derates the partitions' early delays by this factor beyond
+  # the constraints' early cell derate (ocv_early, as constraints/spmv_tile
+  # sets it): their fast view's clock-to-output arcs, about 200 ps, read about
+  # 15 ps longer than the netlist timed flat.
+  variable ocv_early 0.95
   variable lane_early_derate 0.9
   # nets of cells within this many um beside a changed cell are routed again
-  variable eco_neighbour_reach 1.0
+  variable eco_neighbour_reach 0.3
 
   # pins
   variable south_layer M5
