@@ -25,6 +25,41 @@ namespace eval clock_eco {
     return [[$iterm getInst] getLocation]
   }
 
+  # centre of the instances of some pins, in database units
+  proc centre {iterms} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+      lassign [location $iterm] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    return [list [expr {round($sx / [llength $iterms])}] [expr {round($sy / [llength $iterms])}]]
+  }
+
+  # A new clock buffer named prefix_N, fed from feed, placed at x y and
+  # driving the pins iterms on a clock net of its own. Returns that net.
+  proc new_driver {master prefix feed iterms x y} {
+    set block [ord::get_db_block]
+    set index 0
+    set name "${prefix}_[incr index]"
+    while {[$block findInst $name] ne "NULL"} {
+      set name "${prefix}_[incr index]"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $out
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $out
+  }
+
   # loads cut into count groups of near loads, by halving along the longer side
   proc groups {loads count} {
     if {$count <= 1 || [llength $loads] <= 1} {
@@ -52,9 +87,7 @@ namespace eval clock_eco {
   # only, but cutting its net moves every register below it. Returns the
   # names of the nets changed.
   proc split_slow_nets {port_name sink_limit sink_group} {
-    set block [ord::get_db_block]
     set changed {}
-    set index 0
     foreach net [tile_clock::all_nets $port_name] {
       set driver ""
       set loads {}
@@ -96,35 +129,13 @@ namespace eval clock_eco {
       lassign [$driver_inst getLocation] dx dy
       set parts {}
       foreach group [groups $loads $count] {
-        set sx 0.0
-        set sy 0.0
-        foreach iterm $group {
-          lassign [location $iterm] x y
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-        }
-        set cx [expr {round($sx / [llength $group])}]
-        set cy [expr {round($sy / [llength $group])}]
+        lassign [centre $group] cx cy
         lappend parts [list [expr {abs($cx - $dx) + abs($cy - $dy)}] $cx $cy $group]
       }
       set parts [lsort -integer -index 0 $parts]
       foreach part [lrange $parts 1 end] {
         lassign $part distance cx cy group
-        set name "clock_split_[incr index]"
-        while {[$block findInst $name] ne "NULL"} {
-          set name "clock_split_[incr index]"
-        }
-        set inst [odb::dbInst_create $block $master $name]
-        set out [odb::dbNet_create $block "${name}_net"]
-        $out setSigType CLOCK
-        [$inst findITerm A] connect $feed
-        foreach iterm $group {
-          $iterm disconnect
-          $iterm connect $out
-        }
-        [$inst findITerm Y] connect $out
-        $inst setLocation $cx $cy
-        $inst setPlacementStatus PLACED
+        set out [new_driver $master clock_split $feed $group $cx $cy]
         lappend changed [$out getName]
       }
       lappend changed [$net getName] [$feed getName]
@@ -310,32 +321,11 @@ namespace eval clock_eco {
       }
     }
     set changed {}
-    set index 0
     dict for {name iterms} $groups {
-      set sx 0.0
-      set sy 0.0
-      foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-      }
-      set buffer "clock_delay_[incr index]"
-      while {[$block findInst $buffer] ne "NULL"} {
-        set buffer "clock_delay_[incr index]"
-      }
-      set inst [odb::dbInst_create $block $master $buffer]
-      set out [odb::dbNet_create $block "${buffer}_net"]
-      $out setSigType CLOCK
-      [$inst findITerm A] connect [$block findNet $name]
-      [$inst findITerm Y] connect $out
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $out
-      }
-      $inst setLocation [expr {round($sx / [llength $iterms])}] [expr {round($sy / [llength $iterms])}]
-      $inst setPlacementStatus PLACED
+      lassign [centre $iterms] x y
+      set out [new_driver $master clock_delay [$block findNet $name] $iterms $x $y]
       lappend changed $name [$out getName]
-      puts "clock_eco: [llength $iterms] early port registers of $name through $buffer"
+      puts "clock_eco: [llength $iterms] early port registers of $name through [string range [$out getName] 0 end-4]"
     }
     return $changed
   }

@@ -1,34 +1,10 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-source flow/spmv_tile/setup.tcl
-source flow/lib/timing_summary.tcl
-source flow/lib/tile_clock.tcl
-source flow/lib/tile_clock_eco.tcl
-source flow/lib/eco_nets.tcl
-
 # Second round of the ECO stage: the database of the clock round, repaired on
 # its own extraction (made in a session of its own) and routed again where the
 # repair touched it. The result is this variant's 5_route.odb, from which the
 # flow's fill, final report and GDS steps go on.
-load_design eco_clock.odb eco_clock.sdc
-set block [ord::get_db_block]
-
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_clock.spef
-}
-timing_summary eco_before
-
-remove_fillers
-set before_nets [eco_net_pins $block]
-set before_insts [eco_inst_places $block]
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
-source flow/spmv_tile/route_setup.tcl
-global_route -start_incremental
+set eco_db eco_clock
+set eco_label eco_before
+source flow/spmv_tile/eco_begin.tcl
 
 # port registers that the clock round left off the mean arrival
 set target [clock_eco::register_mean core_clk]

@@ -1,36 +1,12 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-source flow/spmv_tile/setup.tcl
-source flow/lib/timing_summary.tcl
-source flow/lib/tile_clock.tcl
-source flow/lib/tile_clock_eco.tcl
-source flow/lib/eco_nets.tcl
-
 # First round of the ECO stage: the clock tree of the base run's routed
 # database, judged on its own extraction (made in a session of its own). Tree
 # nets whose loads see too much slew are cut among copies of their driver, and
 # port registers that miss the registers' mean clock arrival move to a nearer
 # leaf. Only the changed nets are routed again. The result is eco_clock.odb,
 # which is extracted again for the timing round (eco.tcl).
-load_design eco_start.odb eco_start.sdc
-set block [ord::get_db_block]
-
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
-}
-timing_summary eco_start
-
-remove_fillers
-set before_nets [eco_net_pins $block]
-set before_insts [eco_inst_places $block]
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
-source flow/spmv_tile/route_setup.tcl
-global_route -start_incremental
+set eco_db eco_start
+set eco_label eco_start
+source flow/spmv_tile/eco_begin.tcl
 
 set target [clock_eco::register_mean core_clk]
 puts "clock_eco: registers' mean arrival $target"
