@@ -1,9 +1,9 @@
 HANDOFF_DIR ?= build/handoff
 
-# The ECO partition's database replaces the frozen one here once it exists.
-HANDOFF_LANE_RESULTS ?= build/spmv_lane/results/asap7/spmv_lane/base
+# The partition after the late change's ECO, and the tile on it.
+HANDOFF_LANE_RESULTS ?= build/spmv_lane/results/asap7/spmv_lane/eco
 HANDOFF_LANE_REPORTS ?= $(subst /results/,/reports/,$(HANDOFF_LANE_RESULTS))
-HANDOFF_TILE_RESULTS ?= build/spmv_tile/results/asap7/spmv_tile/base
+HANDOFF_TILE_RESULTS ?= build/spmv_tile/results/asap7/spmv_tile/eco
 
 # Parasitics per corner as the flow writes them. The tile is timed at SS and FF only.
 HANDOFF_LANE_CORNERS = slow typ fast

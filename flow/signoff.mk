@@ -8,9 +8,11 @@ SIGNOFF_LANE_STAGES = lane-synth lane-floorplan lane-place lane-cts lane-route l
 SIGNOFF_TILE_FLOW = tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco
 SIGNOFF_TILE_DEFINED := $(shell sed -n 's/^\(tile-[a-z-]*\):.*/\1/p' flow/tile.mk 2>/dev/null)
 SIGNOFF_TILE_STAGES = $(foreach stage,$(SIGNOFF_TILE_FLOW),$(filter $(stage),$(SIGNOFF_TILE_DEFINED)))
+# the late change: its RTL and bench, the partition's ECO and the tile on it
+SIGNOFF_ECO_STAGES = eco-rtl lane-eco tile-lane-eco
 
 OWN_CHECKS = own-vt-lane own-vt-tile own-scan-lane own-scan-tile own-fourstate own-flat-lane own-flat-tile \
-	own-floorplan-tile
+	own-floorplan-tile own-flat-tile-eco
 
 .PHONY: signoff own-checks own-checks-broken $(OWN_CHECKS)
 
@@ -39,6 +41,11 @@ own-flat-lane:
 own-flat-tile:
 	TILE_RESULTS=$(OWN_TILE_RESULTS) THREADS=$(OWN_THREADS) bash scripts/flat_timing.sh tile
 
+# the same across the tile on the partition's ECO, with the ECO's netlist and parasitics
+own-flat-tile-eco:
+	LANE_RESULTS=build/spmv_lane/results/asap7/spmv_lane/eco TILE_RESULTS=build/spmv_tile/results/asap7/spmv_tile/eco \
+		FLAT_OUT=build/own_checks/flat_eco THREADS=$(OWN_THREADS) bash scripts/flat_timing.sh tile
+
 # channels, partition sides, pin orders, routing layers and outline of the final tile
 OWN_FLOORPLAN_OUT ?= build/own_checks/floorplan
 
@@ -65,7 +72,7 @@ own-checks:
 # before it was kept too; file dates play no part. A failed build stage stops
 # the target at once.
 SIGNOFF_STAMPS = build/stamps
-SIGNOFF_BUILD_STAGES ?= $(SIGNOFF_LANE_STAGES) $(SIGNOFF_TILE_STAGES)
+SIGNOFF_BUILD_STAGES ?= $(SIGNOFF_LANE_STAGES) $(SIGNOFF_TILE_STAGES) $(SIGNOFF_ECO_STAGES)
 
 .PHONY: signoff-build
 
@@ -74,9 +81,10 @@ signoff-build:
 	@mkdir -p $(SIGNOFF_STAMPS); \
 	lane_key=$$(bash scripts/stage_key.sh lane) || exit 1; \
 	tile_key=$$(bash scripts/stage_key.sh tile) || exit 1; \
+	eco_key=$$(bash scripts/stage_key.sh eco) || exit 1; \
 	rebuilt=; \
 	for stage in $(SIGNOFF_BUILD_STAGES); do \
-		case $$stage in lane-*) key=$$lane_key ;; *) key=$$tile_key ;; esac; \
+		case $$stage in eco-rtl|lane-eco|tile-lane-eco) key=$$eco_key ;; lane-*) key=$$lane_key ;; *) key=$$tile_key ;; esac; \
 		if [ -z "$$rebuilt" ] && [ "$$(cat $(SIGNOFF_STAMPS)/$$stage 2>/dev/null)" = "$$key" ]; then \
 			echo "== $$stage: inputs unchanged since its last build, kept"; \
 			continue; \
@@ -92,9 +100,11 @@ signoff: signoff-build
 	@failed=; \
 	signoff run signoff/spmv_lane.toml -j $(THREADS) || failed="$$failed spmv_lane"; \
 	signoff run signoff/spmv_tile.toml -j $(THREADS) || failed="$$failed spmv_tile"; \
+	signoff run signoff/spmv_lane_eco.toml -j $(THREADS) || failed="$$failed spmv_lane_eco"; \
+	signoff run signoff/spmv_tile_eco.toml -j $(THREADS) || failed="$$failed spmv_tile_eco"; \
 	$(MAKE) --no-print-directory -f flow/signoff.mk own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
-	echo "signoff passed: both levels and the own checks"
+	echo "signoff passed: both levels, the ECO at both levels and the own checks"
 
 # each own check on an input made bad on purpose, where it must fail
 own-checks-broken:

@@ -11,7 +11,8 @@ case ${1:-} in
     flow/flow.mk flow/lib flow/spmv_lane" ;;
   tile) paths="rtl sim constraints/spmv_tile designs/spmv_tile.json flow/flow.mk flow/tile.mk flow/lib
     flow/spmv_lane flow/spmv_tile" ;;
-  *) echo "usage: $0 lane | tile" >&2; exit 2 ;;
+  eco) paths="eco tb flow/eco.mk designs/spmv_lane_eco.json designs/spmv_tile_eco.json" ;;
+  *) echo "usage: $0 lane | tile | eco" >&2; exit 2 ;;
 esac
 
 files=$(git ls-files -- $paths)
@@ -27,5 +28,9 @@ fi
   if [ "$1" = tile ]; then
     # the tile is built on the partition's views
     printf 'lane %s\n' "$("$0" lane)"
+  fi
+  if [ "$1" = eco ]; then
+    # the ECO starts from both levels' databases
+    printf 'tile %s\n' "$("$0" tile)"
   fi
 } | sha256sum | cut -d' ' -f1
