@@ -87,7 +87,7 @@ TILE_ECO_ORFS = $(TILE_ORFS_COMMON) FLOW_VARIANT=$(TILE_ECO_VARIANT) \
 # on a pin without an access point (DRT-1231), the pin is listed and the round
 # runs again with its net's wires drawn again too, at most three times.
 define tile_eco_round
-	rm -f $(TILE_ECO_RESULTS)/$(2)_access.txt
+	rm -f $(TILE_ECO_RESULTS)/$(2)_access.txt $(TILE_ECO_RESULTS)/$(3)
 	for attempt in 1 2 3; do \
 		$(TILE_ECO_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) \
 			TILE_ECO_ACCESS_PINS=$(abspath $(TILE_ECO_RESULTS))/$(2)_access.txt && break; \
@@ -96,6 +96,7 @@ define tile_eco_round
 		echo "$$pins" >> $(TILE_ECO_RESULTS)/$(2)_access.txt; \
 		echo "$(2): attempt $$attempt stopped on pins without access: $$pins"; \
 	done
+	test -f $(TILE_ECO_RESULTS)/$(3) || { echo "$(2): no $(3) written"; exit 1; }
 endef
 
 tile-eco: tile-views
@@ -103,9 +104,9 @@ tile-eco: tile-views
 	cp $(TILE_ECO_START)/5_route.odb $(TILE_ECO_RESULTS)/eco_start.odb
 	cp $(TILE_ECO_START)/5_route.sdc $(TILE_ECO_RESULTS)/eco_start.sdc
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_start TILE_ECO_DB=eco_start
-	$(call tile_eco_round,flow/spmv_tile/eco_clock.tcl,5_4_eco_clock)
+	$(call tile_eco_round,flow/spmv_tile/eco_clock.tcl,5_4_eco_clock,eco_clock.odb)
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_clock TILE_ECO_DB=eco_clock
-	$(call tile_eco_round,flow/spmv_tile/eco.tcl,5_4_eco)
+	$(call tile_eco_round,flow/spmv_tile/eco.tcl,5_4_eco,5_route.odb)
 	$(TILE_ECO_ORFS) do-finish
 	$(TILE_ECO_ORFS) do-gds
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report

@@ -63,6 +63,8 @@ timing_summary eco_repaired
 
 eco_route $block $before_nets $before_insts $placed $::env(TILE_ECO_ACCESS_PINS) $::tile::eco_neighbour_reach \
   $::env(REPORTS_DIR)/5_route_drc_eco.rpt
+# the routed database before fill, kept in case a later step stops
+write_db $::env(RESULTS_DIR)/eco_routed.odb
 filler_placement $::env(FILL_CELLS)
 global_connect
 
