@@ -143,13 +143,21 @@ proc eco_unroute {net} {
 # changed cell's neighbours and each net that an earlier attempt's router found
 # a pin without access on loses its wires, and the router draws them again
 # beside the others. before_nets and before_insts are eco_net_pins and
-# eco_inst_places from before the change; placed lists the cells placed then.
-proc eco_route {block before_nets before_insts placed access_file reach drc_report} {
-  foreach inst $placed {
-    $inst setPlacementStatus LOCKED
+# eco_inst_places from before the change.
+proc eco_route {block before_nets before_insts access_file reach drc_report} {
+  # a cell is locked only where it stands unchanged: a resized cell must move
+  # if it grew into its neighbour
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
+        && [dict get $before_insts $name] eq "[$inst getLocation]@[[$inst getMaster] getName]"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
   detailed_placement
-  foreach inst $placed {
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   set changed [eco_changed_nets $block $before_nets]

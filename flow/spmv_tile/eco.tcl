@@ -22,8 +22,10 @@ unset_dont_use [get_lib_cells $::tile::hold_cells]
 # scan_mode stands under case analysis in the flow's constraints, so no repair
 # sees its port net, which spans the band from one side to the other. It is
 # freed for the slew repair and held again after it.
+# New nets have no extracted wires until the round is routed, so slew is
+# repaired with a margin.
 unset_case_analysis [get_ports scan_mode]
-repair_design -verbose
+repair_design -slew_margin $::tile::eco_slew_margin -verbose
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $::env(TILE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 
@@ -36,6 +38,26 @@ repair_timing -setup -setup_margin $::env(TILE_ECO_SETUP_MARGIN) -repair_tns 100
 # extra factor, and the constraints' value is set back after the repair.
 set_timing_derate -early -cell_delay [expr {$::tile::ocv_early * $::tile::lane_early_derate}] \
   [get_cells $::tile::lanes]
+# Into a partition the view reads 9 to 10 ps more hold slack than the flat
+# netlist (runs/spmv_tile_closure.rst): the partitions' clock pins take more
+# hold uncertainty for the repair. It replaces the constraints' own there.
+set lane_clock_pins [get_pins [lmap lane $::tile::lanes {string cat $lane /core_clk}]]
+set lane_inputs [get_pins -of_objects [get_cells $::tile::lanes] -filter "direction == input"]
+proc eco_worst_hold {pins} {
+  set worst 1e9
+  foreach path [sta::find_timing_paths -path_delay min -to $pins -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return $worst
+}
+set before_uncertainty [eco_worst_hold $lane_inputs]
+set_clock_uncertainty -hold $::tile::lane_input_hold_uncertainty $lane_clock_pins
+set after_uncertainty [eco_worst_hold $lane_inputs]
+puts [format "eco: worst hold into the partitions %.1f ps, %.1f ps with their clock pins' uncertainty" \
+  $before_uncertainty $after_uncertainty]
+if {$before_uncertainty - $after_uncertainty < $::tile::lane_input_hold_uncertainty - 8.0 - 0.5} {
+  error "eco: the hold uncertainty at the partitions' clock pins did not reach their input paths"
+}
 repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN) -verbose
 
 # Hold repair leaves some endpoints where it finds no buffer that keeps
@@ -59,9 +81,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 timing_summary eco_repaired_derated
 set_timing_derate -early -cell_delay $::tile::ocv_early [get_cells $::tile::lanes]
+unset_clock_uncertainty -hold $lane_clock_pins
 timing_summary eco_repaired
 
-eco_route $block $before_nets $before_insts $placed $::env(TILE_ECO_ACCESS_PINS) $::tile::eco_neighbour_reach \
+eco_route $block $before_nets $before_insts $::env(TILE_ECO_ACCESS_PINS) $::tile::eco_neighbour_reach \
   $::env(REPORTS_DIR)/5_route_drc_eco.rpt
 # the routed database before fill, kept in case a later step stops
 write_db $::env(RESULTS_DIR)/eco_routed.odb

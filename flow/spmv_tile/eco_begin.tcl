@@ -23,11 +23,5 @@ timing_summary $eco_label
 remove_fillers
 set before_nets [eco_net_pins $block]
 set before_insts [eco_inst_places $block]
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
-  }
-}
 source flow/spmv_tile/route_setup.tcl
 global_route -start_incremental

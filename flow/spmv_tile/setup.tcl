@@ -81,6 +81,12 @@ namespace eval tile {
   # 15 ps longer than the netlist timed flat.
   variable ocv_early 0.95
   variable lane_early_derate 0.9
+  # Hold uncertainty at the partitions' clock pins in the same repair: the
+  # constraints' 8 ps and 12 ps for the fast view's reading of hold into the
+  # partition, 9 to 10 ps kinder than the flat netlist's.
+  variable lane_input_hold_uncertainty 20.0
+  # slew repair of the ECO's timing round, in percent of the limit
+  variable eco_slew_margin 20
   # nets of cells within this many um beside a changed cell are routed again
   variable eco_neighbour_reach 0.3
 
