@@ -66,3 +66,60 @@ them moves about 480 registers by an estimated 50 to 80 ps.
 The router's pin-access stop is handled by rerouting the nets of changed cells'
 neighbours within 1 um, and by listing any DRT-1231 pin from the round's log
 and running the round again with that pin's net rerouted too.
+
+Clock round
+-----------
+
+``flow/spmv_tile/eco_clock.tcl`` on the base run's routed tile, 8 threads::
+
+   clock_eco: registers' mean arrival slow 525.9 fast 309.8
+   clock_eco: clknet_4_15__leaf_u_dealer.g_group[2].u_deal_gate.gated_clk, 25 loads at 67.3 ps, cut into 2 groups
+   clock_eco: clknet_4_7__leaf_u_dealer.g_group[3].u_deal_gate.gated_clk, 5 loads at 63.1 ps, cut into 2 groups
+   clock_eco: 823 port registers
+   clock_eco: 141 port registers moved
+   clock_eco: 11 early port registers of clknet_leaf_125_core_clk_regs through clock_delay_1
+   clock_eco: 2 early port registers of clknet_leaf_121_core_clk_regs through clock_delay_2
+   eco: 4 cells new, moved or resized; 49 nets changed, 86 neighbours' nets, 1 nets of pins without access; 136 nets rerouted
+
+The port-register step found the same 823 registers as sign-off. 26 registers
+found no leaf within 40 um that is within 28 ps of the mean (23 packer
+registers still early, three ``first_group`` registers late). The first attempt
+stopped in the router's third pass with DRT-1231 on
+``u_packer.g_entry[7].stored[19]/D``; the second, with that pin's net rerouted
+too, routed clean (1,458, 350, 348, ... 2, 1, 0 violations, about 9 minutes a
+pass). On the round's own extraction the moved clocks leave setup -14.3 ps at SS
+and hold -30.9 ps at FF, for the timing round to repair.
+
+Timing round, first run
+-----------------------
+
+The first run of ``flow/spmv_tile/eco.tcl`` moved 16 more port registers (13
+early packer registers onto the delay leaf of the clock round, three
+``first_group`` registers to a leaf 60 um away), repaired to setup +4.0 ps and
+hold +6.1 ps (with the partitions' early delays derated), changed 263 cells and
+rerouted 2,122 nets; its first attempt stopped with DRT-1231 on
+``u_acc_path1.total_sum[32]/SI`` and the second routed clean. On its extraction:
+setup +2.5 ps at SS and hold -0.1 ps at FF (``fab_in_data[404]`` into a moved
+dealer boundary register, whose new clock wire had no extraction when the
+repair ran). Its sign-off (``--record``) passed ``slack`` and ``clocks`` in every
+item (port-register skew and clock-pin slew now within their limits) and failed
+on:
+
+- ``placement`` and ``lvs``: one overlap, ``u_acc_path0.stored_sum[12]`` resized to
+  SDFHx2 in place into ``u_packer.g_entry[1].stored[6]``, and the short it makes.
+  The round had locked every cell that was placed before the repair, resized
+  ones too, so legalization could not move it.
+- ``electrical``: slew 0.36 ns against 0.32 ns at three pins of the repair
+  buffers on one new net, which the repair had sized on estimated wires.
+
+Flat timing on it (``make -f flow/signoff.mk own-flat-tile``): setup +2.5 ps at SS,
+hold -6.3 ps at FF. The partitions' outputs now pass; the two misses run into
+``u_lane2`` (``inject_valid`` -6.3 ps, ``reset`` -2.9 ps), where the partition's
+fast view reads +3.6 ps and +5.8 ps, 9.9 and 8.7 ps kinder than the flat
+netlist.
+
+Fixes in the second run of the timing round: only cells that stand unchanged are
+locked, slew is repaired with a 20% margin, and hold repair asks 12 ps more
+into the partitions through hold uncertainty at their clock pins (20 ps there in
+place of the constraints' 8 ps; the round checks that the worst hold into the
+partitions drops by that much, and stops otherwise).

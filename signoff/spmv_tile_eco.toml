@@ -7,10 +7,15 @@ synth = "build/spmv_tile/results/asap7/spmv_tile/base/1_2_yosys.v"
 odb = "build/spmv_tile/results/asap7/spmv_tile/eco/6_final.odb"
 gds = "build/spmv_tile/results/asap7/spmv_tile/eco/6_final.gds"
 
+# The tile's database is the signed-off closure variant's, unchanged, taken
+# through fill, final report and GDS again with the ECO partition's views
+# (make tile-lane-eco); sign-off refuses it as its own start. The frozen
+# check therefore compares it with the base run's routed tile, before the
+# closure ECO: pins and outline stand as placed.
 [frozen]
-start = "build/spmv_tile/results/asap7/spmv_tile/closure/6_final.odb"
+start = "build/spmv_tile/results/asap7/spmv_tile/base/6_final.odb"
 keep = ["pins", "outline"]
-reason = "the tile takes the partition's ECO views in the signed-off floorplan, and the mesh stop abuts its pins"
+reason = "the tile takes the partition's ECO views in the floorplan of its base run, and the mesh stop abuts its pins"
 
 [[mode]]
 name = "func"
