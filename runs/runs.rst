@@ -249,3 +249,43 @@ reports' own lines, the diagnosis and the fix.
      - 0 router, deck pass
      - 4 cells added, 1 resized
      - ``spmv_lane_eco.rst``
+   * - 2026-12-26, patched RTL, ECO on ``bfd3ec3`` partition
+     - partition ECO
+     - whole sign-off of ``signoff/spmv_lane_eco.toml``
+     - +15.0 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - --
+     - 0 router, deck pass
+     - SIGNOFF PASS, 30 checks
+     - ``spmv_lane_eco.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``ae5109b``, build ``tile_r3``
+     - tile
+     - closure ECO, clock round
+     - -14.3 (after)
+     - -218.4 (after)
+     - -30.9 (after)
+     - --
+     - 0 router
+     - 4 cells added, 141 port registers moved, 13 behind delay buffers
+     - ``spmv_tile_closure.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``b3362bb``, build ``tile_r3``
+     - tile
+     - closure ECO, first timing round, whole sign-off
+     - +2.5 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - --
+     - 0 router; 1 overlap, 1 short, ACTIVE.S.2A (2)
+     - slack and clocks pass; electrical, placement, lvs, drc fail
+     - ``spmv_tile_closure.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``b3362bb``, build ``tile_r3``
+     - both, flat
+     - flat timing on the first timing round
+     - +2.5
+     - 0
+     - -6.3
+     - --
+     - --
+     - 2 endpoints into ``u_lane2``
+     - ``spmv_tile_closure.rst``

@@ -102,7 +102,9 @@ rerouted 2,122 nets; its first attempt stopped with DRT-1231 on
 setup +2.5 ps at SS and hold -0.1 ps at FF (``fab_in_data[404]`` into a moved
 dealer boundary register, whose new clock wire had no extraction when the
 repair ran). Its sign-off (``--record``) passed ``slack`` and ``clocks`` in every
-item (port-register skew and clock-pin slew now within their limits) and failed
+item: setup +2.5 ps at SS and hold +1.6 ps at FF (sign-off's extraction),
+port-register skew 36.9 ps at SS and 34.3 ps at FF against 44.4 ps (0 of 823
+over), clock-pin slew 54.3 ps at TT against 60 ps (0 of 4,932 over). It failed
 on:
 
 - ``placement`` and ``lvs``: one overlap, ``u_acc_path0.stored_sum[12]`` resized to
@@ -111,6 +113,8 @@ on:
   ones too, so legalization could not move it.
 - ``electrical``: slew 0.36 ns against 0.32 ns at three pins of the repair
   buffers on one new net, which the repair had sized on estimated wires.
+- ``drc``: ACTIVE.S.2A twice at (107.92, 14.90) and (107.92, 15.07), where the
+  overlap stands.
 
 Flat timing on it (``make -f flow/signoff.mk own-flat-tile``): setup +2.5 ps at SS,
 hold -6.3 ps at FF. The partitions' outputs now pass; the two misses run into

@@ -18,7 +18,6 @@ lappend moved {*}[clock_eco::move_port_registers $registers $target $::tile::eco
 clock_eco::delay_early_registers $registers $target $::tile::eco_port_tolerance $::tile::eco_delay_buffer \
   $moved
 
-unset_dont_use [get_lib_cells $::tile::hold_cells]
 # scan_mode stands under case analysis in the flow's constraints, so no repair
 # sees its port net, which spans the band from one side to the other. It is
 # freed for the slew repair and held again after it.
@@ -50,6 +49,9 @@ proc eco_worst_hold {pins} {
   }
   return $worst
 }
+# The kit's delay cells serve hold repair alone: slew repair had taken one as
+# a wire buffer, and its 586 ps slew cost a path 106 ps of setup.
+unset_dont_use [get_lib_cells $::tile::hold_cells]
 set before_uncertainty [eco_worst_hold $lane_inputs]
 set_clock_uncertainty -hold $::tile::lane_input_hold_uncertainty $lane_clock_pins
 set after_uncertainty [eco_worst_hold $lane_inputs]
@@ -79,6 +81,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts "eco: round $round, [llength $pins] hold endpoints given a delay cell"
 }
+set_dont_use [get_lib_cells $::tile::hold_cells]
 timing_summary eco_repaired_derated
 set_timing_derate -early -cell_delay $::tile::ocv_early [get_cells $::tile::lanes]
 unset_clock_uncertainty -hold $lane_clock_pins
