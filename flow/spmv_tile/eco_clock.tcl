@@ -18,7 +18,7 @@ set moved [clock_eco::move_port_registers $registers $target $::tile::eco_port_t
 clock_eco::delay_early_registers $registers $target $::tile::eco_port_tolerance $::tile::eco_delay_buffer \
   [concat $split $moved]
 
-eco_route $block $before_nets $before_insts $::env(TILE_ECO_ACCESS_PINS) $::tile::eco_neighbour_reach \
+eco_route $block $before_nets $before_insts $::env(TILE_ECO_ACCESS_PINS) $::tile::eco_clock_neighbour_reach \
   $::env(REPORTS_DIR)/5_route_drc_eco_clock.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -87,7 +87,10 @@ namespace eval tile {
   variable lane_input_hold_uncertainty 20.0
   # slew repair of the ECO's timing round, in percent of the limit
   variable eco_slew_margin 20
-  # nets of cells within this many um beside a changed cell are routed again
+  # Nets of cells within this many um beside a changed cell are routed again:
+  # 1 um in the clock round, which adds a few cells, and 0.3 um in the timing
+  # round, whose 280 changed cells would otherwise reroute 2,600 nets.
+  variable eco_clock_neighbour_reach 1.0
   variable eco_neighbour_reach 0.3
 
   # pins
