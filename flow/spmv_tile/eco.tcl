@@ -49,8 +49,7 @@ proc eco_worst_hold {pins} {
   }
   return $worst
 }
-# The kit's delay cells serve hold repair alone: slew repair had taken one as
-# a wire buffer, and its 586 ps slew cost a path 106 ps of setup.
+# The kit's delay cells serve hold repair alone.
 unset_dont_use [get_lib_cells $::tile::hold_cells]
 set before_uncertainty [eco_worst_hold $lane_inputs]
 set_clock_uncertainty -hold $::tile::lane_input_hold_uncertainty $lane_clock_pins

@@ -13,6 +13,10 @@ source flow/lib/eco_nets.tcl
 
 load_design $eco_db.odb $eco_db.sdc
 set block [ord::get_db_block]
+# The flow's stages bar the platform's unused cells themselves, and loading a
+# database does not: without this, slew repair took a delay cell as a wire
+# buffer (586 ps slew, 106 ps of setup lost).
+set_dont_use $::env(DONT_USE_CELLS)
 
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
