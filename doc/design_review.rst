@@ -95,11 +95,15 @@ the partition bench (``tb/spmv_lane_tb.sv``) unless they name a flow step.
      - signoff ``ir`` at both levels
 
 The tests and runs named above pass on the RTL of commit ``3bc79f4``, and again on
-the frozen RTL of commit ``0c6a29e``, with one exception. Flat timing across both
-levels (finding 9) fails at FF by 11.2 ps of hold on the partitions' result
-registers to their spine registers, which the top clocks 84 ps later at FF, in
-the latest run (run record "Flat timing across both levels"), so finding 9 is
-not closed. The tile's global route of build ``tile_r3`` has no overflow in
+the frozen RTL of commit ``0c6a29e``. Flat timing across both levels (finding
+9) failed at FF on the base run by 11.2 ps of hold on the partitions' result
+registers to their spine registers; the partition's fast view reads those paths
+about 15 ps kinder than its netlist, and paths into the partition 9 to 10 ps
+kinder. The tile's closure ECO asks its hold repair for that much more on both
+kinds of path, and flat timing on the closure tile passes at SS (+1.1 ps) and FF
+(+1.1 ps, +0.5 ps with the ECO partition), so finding 9 is covered by that run
+(run record "Tile closure ECO: clock leaves, port registers and flat hold").
+The tile's global route of build ``tile_r3`` has no overflow in
 either spine, with the spine wires through foot repeaters and the track budget
 recounted with straps and clock (finding 5; run record "Tile with foot
 repeaters, closed spine channels and a buffered clock tree"). The tile's IR drop

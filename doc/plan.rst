@@ -252,12 +252,21 @@ before it, made in a session of its own:
   then slew repair with ``scan_mode`` freed from case analysis (the flow's
   constraints hold it at 0, so no repair sees its port net otherwise), setup
   repair with a 4 ps margin and hold repair with a 6 ps margin. Hold repair runs
-  with the partitions' early cell delays derated by 10%: timed flat, the paths
-  from a partition's output registers to the spine read 15 ps less hold slack
-  than the tile reads on the partition's fast view (runs/flat_timing.rst), and
-  the derate asks exactly those paths for that much more.
+  with the partitions' early cell delays derated by a further 10% and with
+  20 ps of hold uncertainty at their clock pins in place of 8 ps: timed flat,
+  the paths from a partition's output registers to the spine read about 15 ps
+  less hold slack than the tile reads on the partition's fast view, and the
+  paths into a partition 9 to 10 ps less (runs/spmv_tile_closure.rst), and these
+  settings ask exactly those paths for that much more. The kit's delay cells
+  are free for hold repair alone, and every round bars the platform's unused
+  cells after loading its database, which the flow's own stages do for
+  themselves.
+- Last round (``flow/spmv_tile/eco_touch.tcl``). On the timing round's routed
+  database and its extraction: a spine wire over 305 ps of slew at SS gets its
+  driver's lower-threshold twin, and setup and hold are repaired to 3 ps under
+  the same hold rules.
 
-In each round only new and resized cells are legalized, every other cell
+In each round only new and resized cells are legalized, every unchanged cell
 locked, and only the nets whose pins changed or moved, the nets of the cells
 within 1 um beside a new or resized cell (whose pin access the new cell may
 take), and the nets of any pin that an earlier attempt's router found no

@@ -107,6 +107,10 @@ tile-eco: tile-views
 	$(call tile_eco_round,flow/spmv_tile/eco_clock.tcl,5_4_eco_clock,eco_clock.odb)
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_clock TILE_ECO_DB=eco_clock
 	$(call tile_eco_round,flow/spmv_tile/eco.tcl,5_4_eco,5_route.odb)
+	cp $(TILE_ECO_RESULTS)/5_route.odb $(TILE_ECO_RESULTS)/eco_timing.odb
+	cp $(TILE_ECO_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/eco_timing.sdc
+	cp $(TILE_ECO_RESULTS)/eco_after.spef $(TILE_ECO_RESULTS)/eco_timing.spef
+	$(call tile_eco_round,flow/spmv_tile/eco_touch.tcl,5_4_eco_touch,5_route.odb)
 	$(TILE_ECO_ORFS) do-finish
 	$(TILE_ECO_ORFS) do-gds
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report

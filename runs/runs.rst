@@ -289,3 +289,33 @@ reports' own lines, the diagnosis and the fix.
      - --
      - 2 endpoints into ``u_lane2``
      - ``spmv_tile_closure.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``5362333``, build ``tile_r3``
+     - tile
+     - closure ECO, second and third timing rounds
+     - -105.9 (flow)
+     - -206.3
+     - -0.2 (flow)
+     - --
+     - 0 router
+     - a delay cell taken as a wire buffer
+     - ``spmv_tile_closure.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``d82076c``, build ``tile_r3``
+     - tile
+     - closure ECO, fourth timing round, whole sign-off
+     - -0.43 (sign-off)
+     - -0.43
+     - -0.11 (sign-off)
+     - --
+     - 0 router; placement, lvs pass
+     - slack and electrical fail (1 endpoint each, 1 slew pin)
+     - ``spmv_tile_closure.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``d82076c``, build ``tile_r3``
+     - both, flat
+     - flat timing, frozen partition and ECO partition
+     - +1.1
+     - 0
+     - +1.1 (ECO: +0.5)
+     - --
+     - --
+     - FLAT_TIMING PASS both
+     - ``spmv_tile_closure.rst``

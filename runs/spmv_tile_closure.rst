@@ -127,3 +127,77 @@ locked, slew is repaired with a 20% margin, and hold repair asks 12 ps more
 into the partitions through hold uncertainty at their clock pins (20 ps there in
 place of the constraints' 8 ps; the round checks that the worst hold into the
 partitions drops by that much, and stops otherwise).
+
+Timing round, second and third runs
+-----------------------------------
+
+The second run (unchanged cells locked only, 20% slew margin, hold uncertainty
+at the partitions' clock pins) showed the uncertainty reaching the partitions'
+inputs::
+
+   eco: worst hold into the partitions 14.1 ps, 2.1 ps with their clock pins' uncertainty
+   timing eco_repaired_derated: slow  setup WNS      4.0 ps  ...  hold WNS     20.4 ps
+   timing eco_repaired_derated: fast  setup WNS    196.0 ps  ...  hold WNS      6.1 ps
+   eco: 282 cells new, moved or resized; 571 nets changed, 2298 neighbours' nets, 1 nets of pins without access; 2306 nets rerouted
+
+It routed clean, but its own extraction read setup -105.9 ps at SS on two
+endpoints: slew repair had put ``HB1xp67_ASAP7_75t_L``, a delay cell, on a long
+net as a wire buffer (586 ps of slew, 249 ps of delay). The round had freed the
+RVT delay cells before slew repair; the third run freed them for hold repair
+alone and gave the same result, because the LVT delay cell was never barred:
+the flow's stages call ``set_dont_use`` with the platform's list themselves, and
+a database loaded in a session of one's own carries no such list. The ECO
+rounds now bar the list after loading (``flow/spmv_tile/eco_begin.tcl``), and
+the clock round, which only adds buffers of named masters, is not affected.
+
+Timing round, fourth run, and its sign-off
+------------------------------------------
+
+With the platform's unused cells barred (flow at ``d82076c``)::
+
+   eco: worst hold into the partitions 14.1 ps, 2.1 ps with their clock pins' uncertainty
+   timing eco_repaired_derated: slow  setup WNS      4.0 ps  ...  hold WNS     20.4 ps
+   timing eco_repaired_derated: fast  setup WNS    196.0 ps  ...  hold WNS      6.1 ps
+   eco: 283 cells new, moved or resized; 573 nets changed, 2324 neighbours' nets, 1 nets of pins without access; 2332 nets rerouted
+   timing eco_after: slow  setup WNS     -1.6 ps  TNS       -1.6 ps  hold WNS     24.2 ps
+   timing eco_after: fast  setup WNS    196.4 ps  TNS        0.0 ps  hold WNS     -0.4 ps
+
+Detailed routing: 4,716, 320, ... 0 violations. ``signoff run
+signoff/spmv_tile.toml -j 8 --record`` on it::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst u_spine0/lane_grp_data[116]$_DFF_P_/D 0.3232 ns (at most 0.32)
+   FAIL  slack        36 of 39 items passed
+           fail setup/func/SS: -0.000428 ns (at least 0), fab_in_data[150] to u_dealer.g_group[1].boundary[22]$_DFFE_PP_/D; 1 of 10974 endpoints miss
+           fail hold/func/FF: -0.000113 ns (at least 0), fab_in_data[404] to u_dealer.g_group[3].boundary[20]$_DFFE_PP_/D; 1 of 10972 endpoints miss
+
+placement, lvs, routing, clocks (port-register skew and clock-pin slew),
+crossings, equiv, rtl, ir, power, bench, coverage, gatesim and the rest pass;
+drc had not finished when this record was written. The setup miss is a fabric
+input through three delay cells of the base run's hold repair into a boundary
+register that the clock round moved to an earlier leaf; the hold miss is a
+fabric input into a register that the timing round itself moved, whose new
+clock wire had no extraction when hold was repaired; the slew is on a spine
+wire, which the flow closes to repair.
+
+Flat timing (own check) on this tile::
+
+   flat tile SS setup: WNS +1.1 ps, TNS 0.0 ps
+   flat tile FF hold: WNS +1.1 ps, TNS 0.0 ps
+   FLAT_TIMING PASS: tile
+
+and across the tile on the ECO partition (``make tile-lane-eco``, then
+``own-flat-tile-eco``)::
+
+   flat tile SS setup: WNS +1.1 ps, TNS 0.0 ps
+   flat tile FF hold: WNS +0.5 ps, TNS 0.0 ps
+   FLAT_TIMING PASS: tile
+
+Last round
+----------
+
+``flow/spmv_tile/eco_touch.tcl`` takes the timing round's routed tile on its own
+extraction, swaps the driver of any spine wire over 305 ps of slew at SS for its
+lower-threshold twin (same footprint), repairs setup and hold with a 3 ps margin
+under the timing round's hold rules, and routes the changed nets. It was started
+on the fourth run's database; its result is not in this record.

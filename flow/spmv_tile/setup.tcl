@@ -87,6 +87,10 @@ namespace eval tile {
   variable lane_input_hold_uncertainty 20.0
   # slew repair of the ECO's timing round, in percent of the limit
   variable eco_slew_margin 20
+  # Last round: a spine net over this slew (ps, slow corner; the limit is
+  # 320) gets a faster driver, and setup and hold are repaired to this margin.
+  variable eco_touch_slew 305.0
+  variable eco_touch_margin 3
   # Nets of cells within this many um beside a changed cell are routed again:
   # 1 um in the clock round, which adds a few cells, and 0.3 um in the timing
   # round, whose 280 changed cells would otherwise reroute 2,600 nets.

@@ -11,43 +11,46 @@ column blocks in eight SRAM banks and returns finished rows on a 256-bit link. A
 register port on its own 250 MHz clock gives identification, counters and
 residue-error injection. The tile has 48 SRAM macros.
 
-![tile after routing](runs/spmv_tile_route3.png)
+![tile after the closure ECO](runs/spmv_tile_closure.png)
 
 The design is **not signed off**, and release 1.0 has not been made. The
-partition (`spmv_lane`) gives SIGNOFF PASS. The tile (`spmv_tile`) is routed at
-full size with the partition's abstract in four placements, and passes drc, lvs,
-routing, IR drop, crossings, equivalence, power and the bench, but misses setup
-by 7.9 ps and hold by 2.9 ps, the clock limits, and slew on one unbuffered port
-net. Flat timing across both levels fails. The late change (uncorrectable rows)
-is made as an ECO on the signed-off partition database, and its sign-off passes
-29 checks with pins, outline and placement unchanged; its record row was written
-by that run, which failed only on the pending row that stood for it. The open items are listed below and in
-`signoff/pending`.
+partition (`spmv_lane`) and its late-change ECO (`spmv_lane_eco`) each give
+SIGNOFF PASS. The tile (`spmv_tile`), repaired by the closure ECO on its routed
+database, misses sign-off by one setup endpoint (-0.43 ps at SS), one hold
+endpoint (-0.11 ps at FF) and slew on one spine pin (323.2 ps against 320 ps);
+every other check passes, among them port-register skew and clock-pin slew,
+which the closure ECO brought within their limits. Flat timing across both
+levels now passes at SS and FF, with the frozen partition and with its ECO. A
+last ECO round for the three remaining misses (`flow/spmv_tile/eco_touch.tcl`)
+was written and started, and its result is not part of this state. `make signoff`
+from a clean checkout has not completed on the final flow. The open items are
+listed below and in `signoff/pending`.
 
 ## Targets
 
 Figures from the runs in `runs/` (table in `runs/runs.rst`). The RTL is frozen at
-`0c6a29e`; the tile figures are from build `tile_r3` of the flow at `8616529` and
-after (`runs/spmv_tile_route3.rst`). Figures that rest on the typical-only SRAM
-views are estimates.
+`0c6a29e`; the tile figures are from build `tile_r3`, flow variant `closure`
+(the base run of `runs/spmv_tile_route3.rst` and the closure ECO of
+`runs/spmv_tile_closure.rst`, flow at `d82076c`). Figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile: setup -7.9 ps at SS (14 endpoints), hold -2.9 ps at FF (7 scan-shift endpoints) | `spmv_lane_route.rst`, `spmv_tile_route3.rst` | partition met; tile missed |
-| Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes at both levels | `spmv_tile_route3.rst` | met |
-| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival | `spmv_tile_route3.rst` | met in the SDC; tile timing missed as above |
-| Register port delays | 2 ns | in the tile SDC; met on the routed tile | `spmv_tile_route3.rst` | met |
+| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile: setup -0.43 ps at SS (1 endpoint), hold -0.11 ps at FF (1 endpoint) | `spmv_lane_route.rst`, `spmv_tile_closure.rst` | partition met; tile missed by under 1 ps |
+| Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes at both levels | `spmv_tile_closure.rst` | met |
+| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew within 44.4 ps at every corner | `spmv_tile_closure.rst` | met in the SDC and clocks; tile timing as above |
+| Register port delays | 2 ns | in the tile SDC; met on the routed tile | `spmv_tile_closure.rst` | met |
 | SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% (`scripts/vt_share.py`) | own checks on `tile_r3` | met |
 | Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um, measured on the final tile by `scripts/check_tile_floorplan.py` | own checks on `tile_r3` | met |
 | Partition starting utilization | 53% | 52.78% | `spmv_lane_place.rst` | met (within 1 point) |
 | Outlines at freeze | partition 11,614 um2, tile 76,681 um2 | 54.864 x 211.680 um and 276.912 um square | sign-off goals of both levels | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile VDD 1.64%, VSS 1.56%, worst at the east spine's foot repeaters (estimates, specified SRAM powers) | sign-off of each level, `spmv_tile_route3.rst` | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile VDD 1.64%, VSS 1.56% on the base run (estimates, specified SRAM powers); `ir` passes on the closure tile | sign-off of each level, `spmv_tile_route3.rst` | met |
 | Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.785 (12.56 per cycle on 16 multipliers, estimate), also with the late change | tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
-| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (26,524 placed with scan, repeaters and hold buffers) | `spmv_tile_route3.rst` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | partition: SIGNOFF PASS (29 checks); tile: SIGNOFF FAIL on slack, electrical and clocks | `spmv_tile_route3.rst` | partition met; tile missed |
-| Flat timing across both levels | clean at SS and FF | setup -7.9 ps at SS, hold -11.2 ps at FF (partition result register to spine register) | `flat_timing.rst` | missed |
-| Late change (ECO) | signed off with outline and pins kept | partition ECO: 29 checks pass; `record` failed only on its pending row, and the run wrote the row; pins, outline and placement unchanged, 4 gates added, 1 changed; equivalent to the patched RTL | `spmv_lane_eco.rst` | partition met; tile with the ECO partition not built |
+| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (about 26,800 placed with scan, repeaters and hold buffers) | `spmv_tile_closure.rst` | recorded; nothing padded or cut |
+| Sign-off of both levels | SIGNOFF PASS | partition: SIGNOFF PASS (29 checks); tile: SIGNOFF FAIL on slack (two endpoints under 1 ps) and electrical (one pin 3.2 ps over) | `spmv_tile_closure.rst` | partition met; tile missed |
+| Flat timing across both levels | clean at SS and FF | setup +1.1 ps at SS, hold +1.1 ps at FF; with the ECO partition +1.1 ps and +0.5 ps | `spmv_tile_closure.rst` | met |
+| Late change (ECO) | signed off with outline and pins kept | partition ECO: SIGNOFF PASS (30 checks), pins, outline and placement unchanged, 4 gates added, 1 changed, equivalent to the patched RTL; tile on the ECO partition: built (`make tile-lane-eco`), its sign-off not yet run on the final tile | `spmv_lane_eco.rst`, `spmv_tile_closure.rst` | partition met; tile open |
 
 ## Status
 
@@ -56,35 +59,41 @@ views are estimates.
   bench (five runs) pass, with 100% line and branch coverage. The partition's
   mutant score by its own bench is 27 of 30; the three survivors are equivalent
   (`runs/spmv_lane_mutants.rst`).
-- The tile's east spine no longer overflows: the spine wires run through
-  repeaters fixed at each channel's foot in pin order and are closed to repair,
-  other logic is kept out of the channels, and the track budget is recounted with
-  straps and clock (doc/plan.rst, Main sizes and margins). Global route: setup
-  -2.8 ps, hold -2.8 ps, no overflow; hold buffers 3,232, down from 8,276
-  (`runs/spmv_tile_route3.rst`, by class).
-- The tile is not signed off. Open: setup -7.9 ps at SS and hold -2.9 ps at FF;
-  port-register skew 99 ps at SS against 44.4 ps (the register file's read-data
-  registers and the dealer's boundary registers) and clock-pin slew 64.6 ps at TT
-  against 60 ps on 23 pins; slew on the `scan_mode` port net, which the flow's
-  constraints hold by case analysis so that no repair buffers it. The ECO stage
-  on the routed tile (`make tile-eco`) has not produced a database yet: its first
-  version broke routing and lvs (the extractor had rewritten the wires in the
-  same session), and the corrected version stopped in detailed routing on a pin
-  without an access point (DRT-1231), `runs/spmv_tile_route3.rst`.
-- Flat timing across both levels fails by 11.2 ps of hold at FF on the partitions'
-  result registers to their spine registers, more than the 4 to 6 ps that the
-  partition's budget keeps (`runs/flat_timing.rst`).
+- The tile's base run (`runs/spmv_tile_route3.rst`) has no spine overflow and
+  routes clean. The closure ECO (`make tile-eco`, doc/plan.rst "Closure ECO at the
+  tile", `runs/spmv_tile_closure.rst`) repairs it in a clock round and a timing
+  round, each on its own extraction: two gated dealer leaves cut, 157 port
+  registers moved to leaves near the mean clock arrival and 13 clocked through
+  two delay buffers,
+  slew repair with `scan_mode` freed, setup and hold repair with the partitions'
+  early delays derated and extra hold uncertainty at their clock pins (the
+  partition's fast view reads about 15 ps kinder than its netlist on outputs and
+  9 to 10 ps on inputs). Sign-off of the result: setup -0.43 ps at SS and hold
+  -0.11 ps at FF (one endpoint each, fabric inputs into moved dealer boundary
+  registers), slew 323.2 ps against 320 ps at `u_spine0/lane_grp_data[116]/D`;
+  port-register skew, clock-pin slew, drc, lvs and the rest as listed in the record.
+- The DRT-1231 stop of detailed routing in the ECO rounds is handled by listing
+  the pin from the log and running the round again with its net rerouted; it
+  happened on one pin in each round.
+- Flat timing across both levels passes at SS and FF on the closure tile, with
+  the frozen partition and with the ECO partition (`make own-flat-tile`,
+  `own-flat-tile-eco`). Review finding 9 is covered by this run.
 - The late change: specification (doc/interface.rst, Uncorrectable-row change),
   model switch and Murphi runs, RTL patch (`eco/`), bench patch with directed
-  tests at both levels, a partition ECO stage (`make lane-eco`) and its sign-off
-  configuration with a `[frozen]` table. The tile has not been rebuilt or signed
-  off on the ECO partition's views, and flat timing with it has not run.
+  tests at both levels, the partition ECO (`make lane-eco`, SIGNOFF PASS of
+  `signoff/spmv_lane_eco.toml` with its `[frozen]` table), and the tile on the ECO
+  partition (`make tile-lane-eco`). `make signoff` now builds and signs off the
+  ECO at both levels too.
 - Own checks on the routed tile and partition: SLVT share, four-state simulation,
-  scan shift through all nine tile chains and eight partition chains, and the
-  tile floorplan check pass; flat timing fails as above.
-- `make handoff` writes the hand-off views into `build/handoff`
-  (doc/integration.rst).
-- `make signoff` was not run again from a clean checkout after these changes.
+  scan shift through all nine tile chains and eight partition chains, the tile
+  floorplan check and flat timing.
+- `make handoff` writes the hand-off views into `build/handoff` from the ECO
+  databases (doc/integration.rst).
+- `make signoff` from a clean checkout was started at `ae5109b` and rebuilt the
+  partition and the tile through routing with the same figures as the builds
+  here (partition +17.8/+6.3 ps, tile global route -2.8/-2.8 ps, the ECO's start
+  -7.9/-2.9 ps); it was stopped in the ECO's timing round, which later commits
+  changed. It has not been run on the final flow.
 
 ## Layout of the repository
 
@@ -142,11 +151,12 @@ and ends with a line `ci: N passed, N failed`.
 | `make lane-cts lane-route lane-final lane-abstract` | partition clock tree, routing, GDS and abstract views |
 | `make tile-synth tile-floorplan tile-place` | top flow through placement, with the partition's abstract |
 | `make tile-cts tile-grt tile-route tile-final` | top clock tree, global and detailed routing, GDS with the partition merged |
-| `make tile-eco` | repair of the routed top on its own extraction, in flow variant `eco` |
+| `make tile-eco` | the closure ECO of the routed top, a clock round and a timing round each on its own extraction, in flow variant `closure` (the tile that sign-off reads) |
 | `make eco-rtl lane-eco` | patched RTL and benches in `build/eco`, and the partition ECO in flow variant `eco` |
+| `make tile-lane-eco` | the closure tile through fill, final report and GDS with the ECO partition's views, in flow variant `eco` |
 | `make handoff` | hand-off views in `build/handoff` |
 | `make model` | the Murphi models (outside CI) |
 | `make bench` | lock, design and bench of both levels |
 | `make own-checks` | the project's own checks at both levels |
-| `make signoff` | every level rebuilt where its inputs changed, sign-off of each level and the own checks |
+| `make signoff` | every level and the late change rebuilt where their inputs changed, sign-off of each level and of the ECO at both levels, and the own checks |
 | `make signoff-build SIGNOFF_BUILD_STAGES="..."` | the same build loop for the stages named |
