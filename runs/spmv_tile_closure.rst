@@ -171,9 +171,12 @@ signoff/spmv_tile.toml -j 8 --record`` on it::
            fail setup/func/SS: -0.000428 ns (at least 0), fab_in_data[150] to u_dealer.g_group[1].boundary[22]$_DFFE_PP_/D; 1 of 10974 endpoints miss
            fail hold/func/FF: -0.000113 ns (at least 0), fab_in_data[404] to u_dealer.g_group[3].boundary[20]$_DFFE_PP_/D; 1 of 10972 endpoints miss
 
-placement, lvs, routing, clocks (port-register skew and clock-pin slew),
-crossings, equiv, rtl, ir, power, bench, coverage, gatesim and the rest pass;
-drc had not finished when this record was written. The setup miss is a fabric
+``SIGNOFF FAIL spmv_tile (not signed off): 27 passed; failed: slack, electrical``:
+placement, drc, lvs, routing, clocks (port-register skew and clock-pin slew),
+crossings, equiv, rtl, ir, power, bench, coverage, gatesim, mutants and the rest
+pass. The own checks on it pass too: SLVT share 0.0% of the tile's own cells,
+scan shift through nine chains (3,932 shift cycles), tile floorplan check (3,544
+items). The setup miss is a fabric
 input through three delay cells of the base run's hold repair into a boundary
 register that the clock round moved to an earlier leaf; the hold miss is a
 fabric input into a register that the timing round itself moved, whose new

@@ -40,15 +40,15 @@ typical-only SRAM views are estimates.
 | Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes at both levels | `spmv_tile_closure.rst` | met |
 | Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew within 44.4 ps at every corner | `spmv_tile_closure.rst` | met in the SDC and clocks; tile timing as above |
 | Register port delays | 2 ns | in the tile SDC; met on the routed tile | `spmv_tile_closure.rst` | met |
-| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% (`scripts/vt_share.py`) | own checks on `tile_r3` | met |
-| Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um, measured on the final tile by `scripts/check_tile_floorplan.py` | own checks on `tile_r3` | met |
+| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% (`scripts/vt_share.py`) | own checks on the closure tile | met |
+| Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um, measured on the final tile by `scripts/check_tile_floorplan.py` | own checks on the closure tile | met |
 | Partition starting utilization | 53% | 52.78% | `spmv_lane_place.rst` | met (within 1 point) |
 | Outlines at freeze | partition 11,614 um2, tile 76,681 um2 | 54.864 x 211.680 um and 276.912 um square | sign-off goals of both levels | met |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile VDD 1.64%, VSS 1.56% on the base run (estimates, specified SRAM powers); `ir` passes on the closure tile | sign-off of each level, `spmv_tile_route3.rst` | met |
 | Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.785 (12.56 per cycle on 16 multipliers, estimate), also with the late change | tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
 | Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (about 26,800 placed with scan, repeaters and hold buffers) | `spmv_tile_closure.rst` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | partition: SIGNOFF PASS (29 checks); tile: SIGNOFF FAIL on slack (two endpoints under 1 ps) and electrical (one pin 3.2 ps over) | `spmv_tile_closure.rst` | partition met; tile missed |
+| Sign-off of both levels | SIGNOFF PASS | partition: SIGNOFF PASS (29 checks); tile: SIGNOFF FAIL, 27 checks pass (drc and lvs among them), slack fails on two endpoints under 1 ps and electrical on one pin 3.2 ps over | `spmv_tile_closure.rst` | partition met; tile missed |
 | Flat timing across both levels | clean at SS and FF | setup +1.1 ps at SS, hold +1.1 ps at FF; with the ECO partition +1.1 ps and +0.5 ps | `spmv_tile_closure.rst` | met |
 | Late change (ECO) | signed off with outline and pins kept | partition ECO: SIGNOFF PASS (30 checks), pins, outline and placement unchanged, 4 gates added, 1 changed, equivalent to the patched RTL; tile on the ECO partition: built (`make tile-lane-eco`), its sign-off not yet run on the final tile | `spmv_lane_eco.rst`, `spmv_tile_closure.rst` | partition met; tile open |
 
@@ -71,7 +71,7 @@ typical-only SRAM views are estimates.
   9 to 10 ps on inputs). Sign-off of the result: setup -0.43 ps at SS and hold
   -0.11 ps at FF (one endpoint each, fabric inputs into moved dealer boundary
   registers), slew 323.2 ps against 320 ps at `u_spine0/lane_grp_data[116]/D`;
-  port-register skew, clock-pin slew, drc, lvs and the rest as listed in the record.
+  port-register skew, clock-pin slew, drc, lvs and the other checks pass (27).
 - The DRT-1231 stop of detailed routing in the ECO rounds is handled by listing
   the pin from the log and running the round again with its net rerouted; it
   happened on one pin in each round.
@@ -84,9 +84,10 @@ typical-only SRAM views are estimates.
   `signoff/spmv_lane_eco.toml` with its `[frozen]` table), and the tile on the ECO
   partition (`make tile-lane-eco`). `make signoff` now builds and signs off the
   ECO at both levels too.
-- Own checks on the routed tile and partition: SLVT share, four-state simulation,
-  scan shift through all nine tile chains and eight partition chains, the tile
-  floorplan check and flat timing.
+- Own checks on the closure tile and the partition: SLVT share, four-state
+  simulation, scan shift through all nine tile chains (3,932 shift cycles) and
+  eight partition chains, the tile floorplan check (3,544 items) and flat timing
+  pass.
 - `make handoff` writes the hand-off views into `build/handoff` from the ECO
   databases (doc/integration.rst).
 - `make signoff` from a clean checkout was started at `ae5109b` and rebuilt the
