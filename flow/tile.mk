@@ -107,14 +107,20 @@ tile-eco: tile-views
 	$(call tile_eco_round,flow/spmv_tile/eco_clock.tcl,5_4_eco_clock,eco_clock.odb)
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_clock TILE_ECO_DB=eco_clock
 	$(call tile_eco_round,flow/spmv_tile/eco.tcl,5_4_eco,5_route.odb)
-	cp $(TILE_ECO_RESULTS)/5_route.odb $(TILE_ECO_RESULTS)/eco_timing.odb
-	cp $(TILE_ECO_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/eco_timing.sdc
-	cp $(TILE_ECO_RESULTS)/eco_after.spef $(TILE_ECO_RESULTS)/eco_timing.spef
-	$(call tile_eco_round,flow/spmv_tile/eco_touch.tcl,5_4_eco_touch,5_route.odb)
+	for pass in 1 2; do \
+		cp $(TILE_ECO_RESULTS)/5_route.odb $(TILE_ECO_RESULTS)/eco_timing.odb && \
+		cp $(TILE_ECO_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/eco_timing.sdc && \
+		cp $(TILE_ECO_RESULTS)/eco_after.spef $(TILE_ECO_RESULTS)/eco_timing.spef && \
+		$(MAKE) --no-print-directory -f flow/tile.mk tile-eco-touch TILE_ECO_TOUCH_LOG=5_4_eco_touch_$$pass || exit 1; \
+	done
 	$(TILE_ECO_ORFS) do-finish
 	$(TILE_ECO_ORFS) do-gds
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report
 	python3 flow/lib/layout_image.py $(TILE_ECO_RESULTS)/6_final.def $(TILE_ECO_REPORTS)/6_final.png $(TILE_LEFS)
+
+# one pass of the last round, which passes a clean database through unchanged
+tile-eco-touch:
+	$(call tile_eco_round,flow/spmv_tile/eco_touch.tcl,$(TILE_ECO_TOUCH_LOG),5_route.odb)
 
 tile-final: tile-views
 	$(TILE_ORFS) do-finish

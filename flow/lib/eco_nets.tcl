@@ -65,6 +65,9 @@ proc eco_is_clock_net {net} {
 # take a pin's access points, and the router then stops with DRT-1231 on a net
 # it was not asked to touch, so such nets are drawn again with the changed ones.
 proc eco_neighbour_nets {block changed reach_x} {
+  if {$reach_x <= 0} {
+    return {}
+  }
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($reach_x * $dbu)}]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

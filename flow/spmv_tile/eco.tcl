@@ -34,4 +34,5 @@ set eco_label eco
 source flow/spmv_tile/eco_hold.tcl
 
 set eco_drc_report $::env(REPORTS_DIR)/5_route_drc_eco.rpt
+set eco_neighbour_reach $::tile::eco_neighbour_reach
 source flow/spmv_tile/eco_end.tcl

@@ -9,6 +9,30 @@ set eco_db eco_timing
 set eco_label eco_touch_before
 source flow/spmv_tile/eco_begin.tcl
 
+# A database with nothing left to mend passes through unchanged.
+set spine_slews {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lappend spine_slews [clock_eco::load_slew $loads]
+}
+set worst_spine_slew [tcl::mathfunc::max 0.0 {*}$spine_slews]
+set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, worst spine slew %.1f ps" $worst_setup $worst_hold $worst_spine_slew]
+if {$worst_setup >= 0 && $worst_hold >= 0 && $worst_spine_slew <= $::tile::eco_touch_slew} {
+  puts "eco: nothing to mend"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  file copy -force $::env(RESULTS_DIR)/eco_timing.spef $::env(RESULTS_DIR)/eco_after.spef
+  exit
+}
+
 set swapped 0
 foreach net [$block getNets] {
   if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -44,4 +68,5 @@ set eco_label eco_touch
 source flow/spmv_tile/eco_hold.tcl
 
 set eco_drc_report $::env(REPORTS_DIR)/5_route_drc_eco_touch.rpt
+set eco_neighbour_reach $::tile::eco_neighbour_reach
 source flow/spmv_tile/eco_end.tcl
