@@ -100,8 +100,8 @@ the frozen RTL of commit ``0c6a29e``. Flat timing across both levels (finding
 registers to their spine registers; the partition's fast view reads those paths
 about 15 ps kinder than its netlist, and paths into the partition 9 to 10 ps
 kinder. The tile's closure ECO asks its hold repair for that much more on both
-kinds of path, and flat timing on the closure tile passes at SS (+1.1 ps) and FF
-(+1.1 ps, +0.5 ps with the ECO partition), so finding 9 is covered by that run
+kinds of path, and flat timing on the final closure tile passes at SS (+3.1 ps)
+and FF (+3.5 ps, also with the ECO partition), so finding 9 is covered by that run
 (run record "Tile closure ECO: clock leaves, port registers and flat hold").
 The tile's global route of build ``tile_r3`` has no overflow in
 either spine, with the spine wires through foot repeaters and the track budget

@@ -319,3 +319,23 @@ reports' own lines, the diagnosis and the fix.
      - --
      - FLAT_TIMING PASS both
      - ``spmv_tile_closure.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``b39cbde``, build ``tile_r3``
+     - tile
+     - closure ECO, last round (two passes), whole sign-off
+     - +3.1 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - --
+     - 0 router, deck pass
+     - SIGNOFF PASS, 29 checks; 26,778 cells, 289.7 mW (estimate)
+     - ``spmv_tile_closure.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``b39cbde``, build ``tile_r3``
+     - both, flat
+     - flat timing, frozen partition and ECO partition
+     - +3.1
+     - 0
+     - +3.5 (ECO: +3.5)
+     - --
+     - --
+     - FLAT_TIMING PASS both
+     - ``spmv_tile_closure.rst``

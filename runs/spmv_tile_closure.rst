@@ -202,5 +202,56 @@ Last round
 ``flow/spmv_tile/eco_touch.tcl`` takes the timing round's routed tile on its own
 extraction, swaps the driver of any spine wire over 305 ps of slew at SS for its
 lower-threshold twin (same footprint), repairs setup and hold with a 3 ps margin
-under the timing round's hold rules, and routes the changed nets. It was started
-on the fourth run's database; its result is not in this record.
+under the timing round's hold rules, and routes the changed nets; ``make
+tile-eco`` runs it up to twice, and a pass with nothing to mend leaves the
+database as it is.
+
+First pass, on the fourth timing run::
+
+   eco: spine_long_u_lane0_grp_data_116_ at 323.2 ps, driver spine_repeater_u_lane0_grp_data_116_ now BUFx6f_ASAP7_75t_L
+   eco: 4 spine drivers swapped
+   eco: 11 cells new, moved or resized; 22 nets changed, 146 neighbours' nets, 0 nets of pins without access; 146 nets rerouted
+   timing eco_after: slow  setup WNS      3.1 ps  TNS        0.0 ps  hold WNS     24.2 ps
+   timing eco_after: fast  setup WNS    196.4 ps  TNS        0.0 ps  hold WNS     -3.6 ps
+
+Setup and the spine slew were mended (worst slew 310.4 ps, 9.6 ps inside the
+limit), but rerouting the neighbours' nets shortened the spine wire of
+``u_spine0/lane_grp_data[101]`` and left that path 3.6 ps short of hold.
+
+Second pass::
+
+   eco: spine_long_u_lane0_grp_data_116_ at 310.4 ps, driver BUFx6f_ASAP7_75t_L has no faster twin
+   eco: 1 cells new, moved or resized; 2 nets changed, 17 neighbours' nets, 0 nets of pins without access; 17 nets rerouted
+   timing eco_after: slow  setup WNS      3.1 ps  TNS        0.0 ps  hold WNS     24.2 ps
+   timing eco_after: fast  setup WNS    196.3 ps  TNS        0.0 ps  hold WNS      3.3 ps
+
+Detailed routing of the second pass: 110, 85, 77, 15, 15, ... 0 violations.
+
+Sign-off of the final tile
+--------------------------
+
+``signoff run signoff/spmv_tile.toml -j 8 --record`` on the closure variant after
+the last round's second pass (flow ``b39cbde``)::
+
+   SIGNOFF PASS spmv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup +3.1 ps at SS, hold +3.5 ps at FF; port-register skew 36.3 ps at
+SS and 34.2 ps at FF against 44.4 ps (0 of 823 over); clock-pin slew 54.0 ps at
+TT against 60 ps (0 of 4,932 over); worst slew 310.4 ps at SS against 320 ps
+(``u_spine0/lane_grp_data[116]/D``); IR drop VDD 1.64%, VSS 1.56% against 2%;
+power 289.7 mW at SS (estimate on the kit's SRAM views); 26,778 placed cells.
+The first whole run on this database failed ``slack`` and ``electrical`` only on
+their pending rows, which nothing failed under any more; they were removed and
+the run above made.
+
+Own checks on it: flat timing across both levels passes (setup +3.1 ps at SS,
+hold +3.5 ps at FF), and the same with the ECO partition (+3.1 ps, +3.5 ps);
+SLVT share 0.0% of the tile's own 26,778 cells (2,125 LVT).
+
+The tile on the ECO partition (``make tile-lane-eco``: this database through
+fill, final report and GDS with the ECO partition's views and layout) on
+``signoff/spmv_tile_eco.toml``, with ``--record``::
+
+   SIGNOFF PASS spmv_tile_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its ``frozen`` check (pins and outline against the base run's tile) passes.

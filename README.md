@@ -13,44 +13,39 @@ residue-error injection. The tile has 48 SRAM macros.
 
 ![tile after the closure ECO](runs/spmv_tile_closure.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The
-partition (`spmv_lane`) and its late-change ECO (`spmv_lane_eco`) each give
-SIGNOFF PASS. The tile (`spmv_tile`), repaired by the closure ECO on its routed
-database, misses sign-off by one setup endpoint (-0.43 ps at SS), one hold
-endpoint (-0.11 ps at FF) and slew on one spine pin (323.2 ps against 320 ps);
-every other check passes, among them port-register skew and clock-pin slew,
-which the closure ECO brought within their limits. Flat timing across both
-levels now passes at SS and FF, with the frozen partition and with its ECO. A
-last ECO round for the three remaining misses (`flow/spmv_tile/eco_touch.tcl`)
-was written and started, and its result is not part of this state. `make signoff`
-from a clean checkout has not completed on the final flow. The open items are
-listed below and in `signoff/pending`.
+Both levels give **SIGNOFF PASS** on the builds made here: the partition
+(`spmv_lane`, 29 checks), the tile (`spmv_tile`, 29 checks, after its closure
+ECO) and the partition's late-change ECO (`spmv_lane_eco`, 30 checks). Flat
+timing across both levels passes at SS and FF, with the frozen partition and
+with its ECO. Release 1.0 has **not** been made: `make signoff` from a clean
+checkout has not completed on the final flow. The tile on the ECO partition
+(`spmv_tile_eco`) gives SIGNOFF PASS too (30 checks, pins and outline held). The open items are listed below and in `signoff/pending`.
 
 ## Targets
 
 Figures from the runs in `runs/` (table in `runs/runs.rst`). The RTL is frozen at
 `0c6a29e`; the tile figures are from build `tile_r3`, flow variant `closure`
 (the base run of `runs/spmv_tile_route3.rst` and the closure ECO of
-`runs/spmv_tile_closure.rst`, flow at `d82076c`). Figures that rest on the
+`runs/spmv_tile_closure.rst`, flow at `b39cbde`). Figures that rest on the
 typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile: setup -0.43 ps at SS (1 endpoint), hold -0.11 ps at FF (1 endpoint) | `spmv_lane_route.rst`, `spmv_tile_closure.rst` | partition met; tile missed by under 1 ps |
+| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile: setup +3.1 ps at SS, hold +3.5 ps at FF | `spmv_lane_route.rst`, `spmv_tile_closure.rst` | met |
 | Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes at both levels | `spmv_tile_closure.rst` | met |
-| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew within 44.4 ps at every corner | `spmv_tile_closure.rst` | met in the SDC and clocks; tile timing as above |
+| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew 36.3 ps at SS and 34.2 ps at FF against 44.4 ps | `spmv_tile_closure.rst` | met |
 | Register port delays | 2 ns | in the tile SDC; met on the routed tile | `spmv_tile_closure.rst` | met |
 | SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% (`scripts/vt_share.py`) | own checks on the closure tile | met |
 | Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um, measured on the final tile by `scripts/check_tile_floorplan.py` | own checks on the closure tile | met |
 | Partition starting utilization | 53% | 52.78% | `spmv_lane_place.rst` | met (within 1 point) |
 | Outlines at freeze | partition 11,614 um2, tile 76,681 um2 | 54.864 x 211.680 um and 276.912 um square | sign-off goals of both levels | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile VDD 1.64%, VSS 1.56% on the base run (estimates, specified SRAM powers); `ir` passes on the closure tile | sign-off of each level, `spmv_tile_route3.rst` | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile VDD 1.64%, VSS 1.56%, worst at the east spine's foot repeaters (estimates, specified SRAM powers) | sign-off of each level, `spmv_tile_closure.rst` | met |
 | Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.785 (12.56 per cycle on 16 multipliers, estimate), also with the late change | tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
-| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (about 26,800 placed with scan, repeaters and hold buffers) | `spmv_tile_closure.rst` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | partition: SIGNOFF PASS (29 checks); tile: SIGNOFF FAIL, 27 checks pass (drc and lvs among them), slack fails on two endpoints under 1 ps and electrical on one pin 3.2 ps over | `spmv_tile_closure.rst` | partition met; tile missed |
-| Flat timing across both levels | clean at SS and FF | setup +1.1 ps at SS, hold +1.1 ps at FF; with the ECO partition +1.1 ps and +0.5 ps | `spmv_tile_closure.rst` | met |
-| Late change (ECO) | signed off with outline and pins kept | partition ECO: SIGNOFF PASS (30 checks), pins, outline and placement unchanged, 4 gates added, 1 changed, equivalent to the patched RTL; tile on the ECO partition: built (`make tile-lane-eco`), its sign-off not yet run on the final tile | `spmv_lane_eco.rst`, `spmv_tile_closure.rst` | partition met; tile open |
+| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (26,778 placed with scan, repeaters, clock and hold buffers) | `spmv_tile_closure.rst` | recorded; nothing padded or cut |
+| Sign-off of both levels | SIGNOFF PASS | partition: SIGNOFF PASS (29 checks); tile: SIGNOFF PASS (29 checks) | `spmv_lane_route.rst`, `spmv_tile_closure.rst` | met on builds here; not yet from a clean checkout |
+| Flat timing across both levels | clean at SS and FF | setup +3.1 ps at SS, hold +3.5 ps at FF, the same with the ECO partition | `spmv_tile_closure.rst` | met |
+| Late change (ECO) | signed off with outline and pins kept | partition ECO: SIGNOFF PASS (30 checks), pins, outline and placement unchanged, 4 gates added, 1 changed, equivalent to the patched RTL; tile on the ECO partition: SIGNOFF PASS (30 checks), pins and outline held | `spmv_lane_eco.rst`, `spmv_tile_closure.rst` | met on builds here |
 
 ## Status
 
@@ -61,29 +56,28 @@ typical-only SRAM views are estimates.
   (`runs/spmv_lane_mutants.rst`).
 - The tile's base run (`runs/spmv_tile_route3.rst`) has no spine overflow and
   routes clean. The closure ECO (`make tile-eco`, doc/plan.rst "Closure ECO at the
-  tile", `runs/spmv_tile_closure.rst`) repairs it in a clock round and a timing
-  round, each on its own extraction: two gated dealer leaves cut, 157 port
-  registers moved to leaves near the mean clock arrival and 13 clocked through
-  two delay buffers,
-  slew repair with `scan_mode` freed, setup and hold repair with the partitions'
-  early delays derated and extra hold uncertainty at their clock pins (the
-  partition's fast view reads about 15 ps kinder than its netlist on outputs and
-  9 to 10 ps on inputs). Sign-off of the result: setup -0.43 ps at SS and hold
-  -0.11 ps at FF (one endpoint each, fabric inputs into moved dealer boundary
-  registers), slew 323.2 ps against 320 ps at `u_spine0/lane_grp_data[116]/D`;
-  port-register skew, clock-pin slew, drc, lvs and the other checks pass (27).
+  tile", `runs/spmv_tile_closure.rst`) repairs it in a clock round, a timing round
+  and a last round, each on the extraction of the database before it: two gated
+  dealer leaves cut, 157 port registers moved to leaves near the mean clock
+  arrival and 13 clocked through two delay buffers, slew repair with `scan_mode`
+  freed, setup and hold repair with the partitions' early delays derated and extra
+  hold uncertainty at their clock pins (the partition's fast view reads about
+  15 ps kinder than its netlist on outputs and 9 to 10 ps on inputs), and four
+  spine drivers swapped for their LVT twins. Sign-off: SIGNOFF PASS, setup
+  +3.1 ps at SS, hold +3.5 ps at FF, port-register skew 36.3 ps, clock-pin slew
+  54.0 ps at TT, worst slew 310.4 ps.
 - The DRT-1231 stop of detailed routing in the ECO rounds is handled by listing
   the pin from the log and running the round again with its net rerouted; it
   happened on one pin in each round.
-- Flat timing across both levels passes at SS and FF on the closure tile, with
-  the frozen partition and with the ECO partition (`make own-flat-tile`,
-  `own-flat-tile-eco`). Review finding 9 is covered by this run.
+- Flat timing across both levels passes at SS (+3.1 ps) and FF (+3.5 ps) on the
+  final closure tile, with the frozen partition and with the ECO partition (`make
+  own-flat-tile`, `own-flat-tile-eco`). Review finding 9 is covered by this run.
 - The late change: specification (doc/interface.rst, Uncorrectable-row change),
   model switch and Murphi runs, RTL patch (`eco/`), bench patch with directed
   tests at both levels, the partition ECO (`make lane-eco`, SIGNOFF PASS of
   `signoff/spmv_lane_eco.toml` with its `[frozen]` table), and the tile on the ECO
-  partition (`make tile-lane-eco`). `make signoff` now builds and signs off the
-  ECO at both levels too.
+  partition (`make tile-lane-eco`, SIGNOFF PASS of `signoff/spmv_tile_eco.toml`,
+  30 checks). `make signoff` now builds and signs off the ECO at both levels too.
 - Own checks on the closure tile and the partition: SLVT share, four-state
   simulation, scan shift through all nine tile chains (3,932 shift cycles) and
   eight partition chains, the tile floorplan check (3,544 items) and flat timing
