@@ -13,7 +13,8 @@ chip needs to place, connect, power and time the tile.
 
 Figures name the run record in ``runs/`` that they come from. Figures that rest on
 the kit's SRAM views, which are abstract and have a typical corner only, are
-estimates. The design is not signed off (see Open items).
+estimates. Both levels give SIGNOFF PASS on the builds recorded in ``runs/``;
+release 1.0 has not been made (see Open items).
 
 Ports
 -----
@@ -349,12 +350,13 @@ At the clock tree the spine registers stood -9.7 to +18.2 ps from the partitions
 port registers at SS and +12.0 to +29.9 ps at FF (placement parasitics,
 ``runs/spmv_tile_clock.rst``, second full run).
 
-Flat timing across both levels on the routed tile reads setup -7.9 ps at SS and
-hold -11.2 ps at FF (``runs/flat_timing.rst``). The worst setup path lies inside
-the top. The worst hold paths run from a partition's result registers to its
-spine registers, which the top clocks 84 ps later at FF, so the four placements
-do not yet hold the partition's output hold budget. A clean flat run has not
-been made.
+Flat timing across both levels on the final tile (closure ECO) reads setup
++3.1 ps at SS and hold +3.5 ps at FF, with the frozen partition and with its ECO
+(``runs/spmv_tile_closure.rst``). The partition's fast view reads about 15 ps
+more hold slack than its netlist on paths from its outputs and 9 to 10 ps on
+paths into it; the tile's hold repair asks those paths for that much more, and
+a chip that times the tile on the partition's views should keep the same
+margins there.
 
 Timing at the tile ports
 ------------------------
@@ -404,7 +406,7 @@ within 4 ns, with no hold check. The register port's crossings are bounded at
 888 ps inside the tile. Setup uncertainty is 27 ps and hold uncertainty 8 ps on
 both clocks, with 5% on-chip variation on cells and nets.
 
-.. list-table:: Port timing on the routed tile (``runs/spmv_tile_route3.rst``)
+.. list-table:: Port timing on the final tile (``runs/spmv_tile_closure.rst``)
    :header-rows: 1
 
    * - Item
@@ -412,13 +414,11 @@ both clocks, with 5% on-chip variation on cells and nets.
    * - Register port
      - met
    * - Fabric ports
-     - not reported one by one; the tile's worst setup path (-7.9 ps at SS) lies
-       inside the top
+     - met; not reported one by one; the tile's worst setup path is +3.1 ps at SS
    * - Hold
-     - -2.9 ps at FF on 7 scan-shift paths inside the top
+     - met; +3.5 ps at FF
    * - Port registers from the mean arrival
-     - 99.4 ps at SS against 44.4 ps, 30 of 823 registers over; 48.9 ps at FF,
-       61 over
+     - 36.3 ps at SS and 34.2 ps at FF against 44.4 ps, 0 of 823 registers over
 
 Performance
 -----------
@@ -500,30 +500,21 @@ ideal clock edge and the tile's inputs read large false hold violations.
 Open items
 ----------
 
-The design is not signed off. The partition gives SIGNOFF PASS, and the tile
-SIGNOFF FAIL with 23 checks passed and slack, electrical and clocks open
-(``runs/spmv_tile_route3.rst``). The hand-off is built from those databases.
+The partition, the tile after its closure ECO, the partition's late-change ECO
+and the tile on it each give SIGNOFF PASS (``runs/spmv_tile_closure.rst``,
+``runs/spmv_lane_eco.rst``). The hand-off is built from the ECO databases.
+Release 1.0 has not been made: ``make signoff`` from a clean checkout has not
+completed on the final flow.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Tile setup and slew
-     - -7.9 ps at SS on 14 endpoints; slew 0.70 ns against 0.32 ns on the
-       ``scan_mode`` port net, which is not buffered
-   * - Tile hold
-     - -2.9 ps at FF on 7 scan-shift paths
-   * - Tile clocks
-     - port-register skew as above, clock-pin slew 64.6 ps at TT against 60 ps
-       on 23 of 4,932 pins
-   * - Flat timing across both levels
-     - fails as above
-   * - Late change (uncorrectable rows)
-     - the ECO partition is built and passes its sign-off checks
-       (``runs/spmv_lane_eco.rst``), and ``make handoff
-       HANDOFF_LANE_RESULTS=build/spmv_lane/results/asap7/spmv_lane/eco`` names
-       its views; the tile has not been merged or signed off with it
+   * - Clean rebuild
+     - ``make signoff`` from a clean checkout reproduced the partition and the
+       tile through routing with the same figures, and was stopped in the ECO
+       stage, which later commits changed; it has not run on the final flow
    * - SRAM layout
      - the kit's SRAM views have no layout, so the tile GDS holds the 48 macros
        as empty cells, to be replaced by the chip's memory views
