@@ -96,12 +96,15 @@ signoff-build:
 		echo $$key > $(SIGNOFF_STAMPS)/$$stage; \
 	done
 
+# SIGNOFF_FLAGS: extra flags of each sign-off run, e.g. "--release --record" for a release
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-build
 	@failed=; \
-	signoff run signoff/spmv_lane.toml -j $(THREADS) || failed="$$failed spmv_lane"; \
-	signoff run signoff/spmv_tile.toml -j $(THREADS) || failed="$$failed spmv_tile"; \
-	signoff run signoff/spmv_lane_eco.toml -j $(THREADS) || failed="$$failed spmv_lane_eco"; \
-	signoff run signoff/spmv_tile_eco.toml -j $(THREADS) || failed="$$failed spmv_tile_eco"; \
+	signoff run signoff/spmv_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed spmv_lane"; \
+	signoff run signoff/spmv_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed spmv_tile"; \
+	signoff run signoff/spmv_lane_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed spmv_lane_eco"; \
+	signoff run signoff/spmv_tile_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed spmv_tile_eco"; \
 	$(MAKE) --no-print-directory -f flow/signoff.mk own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed: both levels, the ECO at both levels and the own checks"
