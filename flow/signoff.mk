@@ -96,7 +96,8 @@ signoff-build:
 		echo $$key > $(SIGNOFF_STAMPS)/$$stage; \
 	done
 
-# SIGNOFF_FLAGS: extra flags of each sign-off run, e.g. "--release --record" for a release
+# SIGNOFF_FLAGS: extra flags of each sign-off run, e.g. --release for a release
+# (signoff refuses --record together with --release: record in a run of its own)
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-build

@@ -154,5 +154,5 @@ and ends with a line `ci: N passed, N failed`.
 | `make bench` | lock, design and bench of both levels |
 | `make own-checks` | the project's own checks at both levels |
 | `make signoff` | every level and the late change rebuilt where their inputs changed, sign-off of each level and of the ECO at both levels, and the own checks |
-| `make signoff SIGNOFF_FLAGS="--release --record"` | the same, with the release bars at each sign-off and its figures written to runs/signoff.csv |
+| `make signoff SIGNOFF_FLAGS=--release` | the same, with the release bars at each sign-off (signoff refuses `--record` in a release run, so figures are recorded in a run of their own) |
 | `make signoff-build SIGNOFF_BUILD_STAGES="..."` | the same build loop for the stages named |
