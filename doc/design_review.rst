@@ -103,6 +103,10 @@ kinder. The tile's closure ECO asks its hold repair for that much more on both
 kinds of path, and flat timing on the final closure tile passes at SS (+3.1 ps)
 and FF (+3.5 ps, also with the ECO partition), so finding 9 is covered by that run
 (run record "Tile closure ECO: clock leaves, port registers and flat hold").
+In the release run from a clean checkout it passes again on the tile that
+``make tile-eco`` rebuilt: +4.3 ps at SS and +3.7 ps at FF, with the frozen and
+with the ECO partition (run record "Release 1.0: make signoff from a clean
+checkout").
 The tile's global route of build ``tile_r3`` has no overflow in
 either spine, with the spine wires through foot repeaters and the track budget
 recounted with straps and clock (finding 5; run record "Tile with foot

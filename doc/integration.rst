@@ -13,8 +13,9 @@ chip needs to place, connect, power and time the tile.
 
 Figures name the run record in ``runs/`` that they come from. Figures that rest on
 the kit's SRAM views, which are abstract and have a typical corner only, are
-estimates. Both levels give SIGNOFF PASS on the builds recorded in ``runs/``;
-release 1.0 has not been made (see Open items).
+estimates. Release 1.0 (commit ``da520c1``, ``runs/release_1.0.rst``) gives
+SIGNOFF PASS with the release bars at both levels and for the late-change ECO at
+both levels, built by ``make signoff`` from a clean checkout.
 
 Ports
 -----
@@ -294,12 +295,12 @@ drops add.
      - 2%
      - 12.6 mV
      - VDD 1.64%, VSS 1.56%, worst 10.4 mV at the east spine's foot repeaters
-     - ``runs/spmv_tile_route3.rst``
+     - ``runs/release_1.0.rst``
 
 The SRAM powers at 1.125 GHz are 1.0 mW for each 256x32 bank, 1.4 mW for each
 128x64 replay buffer and 1.8 mW for each 256x64 accumulator bank, 57.6 mW for the
-48 macros. The tile draws 289.6 mW at SS, most of it in the partitions and the
-banks (estimate, ``runs/spmv_tile_route3.rst``). One partition draws 58.7 mW
+48 macros. The tile draws 289.7 mW at SS, most of it in the partitions and the
+banks (estimate, ``runs/release_1.0.rst``). One partition draws 58.7 mW
 in its own sign-off (estimate, ``runs/spmv_lane_signoff.txt``).
 
 Partition budget
@@ -350,9 +351,9 @@ At the clock tree the spine registers stood -9.7 to +18.2 ps from the partitions
 port registers at SS and +12.0 to +29.9 ps at FF (placement parasitics,
 ``runs/spmv_tile_clock.rst``, second full run).
 
-Flat timing across both levels on the final tile (closure ECO) reads setup
-+3.1 ps at SS and hold +3.5 ps at FF, with the frozen partition and with its ECO
-(``runs/spmv_tile_closure.rst``). The partition's fast view reads about 15 ps
+Flat timing across both levels on the release tile reads setup +4.3 ps at SS
+and hold +3.7 ps at FF with the frozen partition, and the same (+4.3 ps, +3.7 ps) with its ECO
+(``runs/release_1.0.rst``). The partition's fast view reads about 15 ps
 more hold slack than its netlist on paths from its outputs and 9 to 10 ps on
 paths into it; the tile's hold repair asks those paths for that much more, and
 a chip that times the tile on the partition's views should keep the same
@@ -406,7 +407,7 @@ within 4 ns, with no hold check. The register port's crossings are bounded at
 888 ps inside the tile. Setup uncertainty is 27 ps and hold uncertainty 8 ps on
 both clocks, with 5% on-chip variation on cells and nets.
 
-.. list-table:: Port timing on the final tile (``runs/spmv_tile_closure.rst``)
+.. list-table:: Port timing on the release tile (``runs/release_1.0.rst``)
    :header-rows: 1
 
    * - Item
@@ -414,11 +415,11 @@ both clocks, with 5% on-chip variation on cells and nets.
    * - Register port
      - met
    * - Fabric ports
-     - met; not reported one by one; the tile's worst setup path is +3.1 ps at SS
+     - met; not reported one by one; the tile's worst setup path is +1.2 ps at SS
    * - Hold
-     - met; +3.5 ps at FF
+     - met; +3.7 ps at FF
    * - Port registers from the mean arrival
-     - 36.3 ps at SS and 34.2 ps at FF against 44.4 ps, 0 of 823 registers over
+     - 36.4 ps at SS and 34.2 ps at FF against 44.4 ps, 0 of 823 registers over
 
 Performance
 -----------
@@ -501,20 +502,15 @@ Open items
 ----------
 
 The partition, the tile after its closure ECO, the partition's late-change ECO
-and the tile on it each give SIGNOFF PASS (``runs/spmv_tile_closure.rst``,
-``runs/spmv_lane_eco.rst``). The hand-off is built from the ECO databases.
-Release 1.0 has not been made: ``make signoff`` from a clean checkout has not
-completed on the final flow.
+and the tile on it each give SIGNOFF PASS with the release bars in release 1.0
+(``runs/release_1.0.rst``), and no check is pending. The hand-off is built from
+the ECO databases.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - Clean rebuild
-     - ``make signoff`` from a clean checkout reproduced the partition and the
-       tile through routing with the same figures, and was stopped in the ECO
-       stage, which later commits changed; it has not run on the final flow
    * - SRAM layout
      - the kit's SRAM views have no layout, so the tile GDS holds the 48 macros
        as empty cells, to be replaced by the chip's memory views

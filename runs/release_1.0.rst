@@ -87,11 +87,99 @@ Verdicts::
    SIGNOFF PASS spmv_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS spmv_tile: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
    SIGNOFF PASS spmv_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spmv_tile_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 ``lock`` has nothing to compare in a clone that stands alone (``there is no
 ../shared/lock, so nothing was compared``); it passes in this workspace, where
 the same run of ``signoff/spmv_lane.toml --release`` on the builds recorded
 before gave 29 passed.
 
-At this version of the record the sign-off of ``spmv_tile_eco`` and the own
-checks of that invocation were still running.
+Figures, from each run's ``build/signoff/NAME/report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - spmv_lane
+     - spmv_tile
+     - spmv_lane_eco
+     - spmv_tile_eco
+   * - Setup slack at SS
+     - +17.8 ps
+     - +1.2 ps
+     - +15.0 ps
+     - +1.2 ps
+   * - Hold slack at FF
+     - +6.3 ps
+     - +3.7 ps
+     - +6.2 ps
+     - +3.7 ps
+   * - Port-register skew (SS)
+     - 25.3 ps
+     - 36.4 ps (34.2 ps at FF), 0 of 823 over 44.4 ps
+     - 25.2 ps
+     - 36.4 ps
+   * - Clock-pin slew at TT
+     - 50.1 ps
+     - 54.6 ps, 0 of 4,932 over 60 ps
+     - 51.1 ps
+     - 54.6 ps
+   * - Worst slew at SS
+     - 245.5 ps
+     - 310.4 ps (``u_spine0/lane_grp_data[116]``), limit 320 ps
+     - 251.6 ps
+     - 310.4 ps
+   * - Static IR drop
+     - VDD 0.47%, VSS 0.48%
+     - VDD 1.64%, VSS 1.56%
+     - VDD 0.47%, VSS 0.48%
+     - VDD 1.64%, VSS 1.56%
+   * - Placed cells
+     - 19,573
+     - 26,777
+     - 19,577
+     - 26,777
+   * - Power (estimate)
+     - 58.7 mW
+     - 289.7 mW
+     - 58.7 mW
+     - 289.7 mW
+   * - Router and deck violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+``spmv_lane_eco``'s ``frozen`` items: pins, outline and placement 0 changes;
+``spmv_tile_eco``'s: pins and outline 0 changes. Each run's ``record`` check
+compared its figures with ``runs/signoff.csv`` (the runs recorded before the
+release) and passed.
+
+Own checks of the same invocation::
+
+   own-vt-lane          SLVT share 13.1% (limit 32%)            VT_SHARE PASS
+   own-vt-tile          SLVT share 0.0% (limit 32%)             VT_SHARE PASS
+   own-scan-lane        SCAN_SHIFT PASS: 8 chains, 702 shift cycles
+   own-scan-tile        SCAN_SHIFT PASS: 9 chains, 3932 shift cycles
+   own-fourstate        FOURSTATE PASS 64 core cycles after reset
+   own-flat-lane        flat lane SS setup: WNS +17.8 ps; FF hold: WNS +6.3 ps   FLAT_TIMING PASS: lane
+   own-flat-tile        flat tile SS setup: WNS +4.3 ps; FF hold: WNS +3.7 ps    FLAT_TIMING PASS: tile
+   own-floorplan-tile   TILE FLOORPLAN CHECK PASS: 3544 items
+   own-flat-tile-eco    flat tile SS setup: WNS +4.3 ps; FF hold: WNS +3.7 ps    FLAT_TIMING PASS: tile
+   own checks passed
+   signoff passed: both levels, the ECO at both levels and the own checks
+
+The log's verdict and summary lines are in ``release_1.0_signoff.txt``.
+
+Weaknesses seen in this run
+---------------------------
+
+- The last round's second pass ran a 25-minute detailed route that changed
+  nothing, because its test for a clean database counts a spine net over
+  305 ps whose driver has no faster twin.
+- Each ECO round's first attempt stopped with DRT-1231 on a net that the round
+  did not touch, and the round ran again (each stopped attempt cost 23 to 25 minutes), as in the
+  rounds recorded before.
+- The closure tile's setup slack at sign-off is +1.2 ps, against +3.1 ps on the
+  database built round by round before; the two differ from the clock round's
+  routing on.

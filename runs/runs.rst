@@ -339,3 +339,23 @@ reports' own lines, the diagnosis and the fix.
      - --
      - FLAT_TIMING PASS both
      - ``spmv_tile_closure.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``4310fad`` (release ``da520c1``), clean checkout
+     - both, ECO at both
+     - ``make signoff``, release bars: every level built from a fresh clone, four sign-offs
+     - partition +17.8, tile +1.2 (sign-off)
+     - 0
+     - partition +6.3, tile +3.7 (sign-off)
+     - --
+     - 0 router, deck pass
+     - SIGNOFF PASS: spmv_lane 28, spmv_tile 29, spmv_lane_eco 29, spmv_tile_eco 30 checks; 26,777 cells, 3,457 hold buffers, 289.7 mW (estimate)
+     - ``release_1.0.rst``
+   * - 2026-12-26, ``0c6a29e``, release ``da520c1``, clean checkout
+     - both, flat
+     - flat timing, frozen partition and ECO partition (own checks of the release run)
+     - +4.3
+     - 0
+     - +3.7 (ECO: +3.7)
+     - --
+     - --
+     - FLAT_TIMING PASS both
+     - ``release_1.0.rst``

@@ -11,41 +11,44 @@ column blocks in eight SRAM banks and returns finished rows on a 256-bit link. A
 register port on its own 250 MHz clock gives identification, counters and
 residue-error injection. The tile has 48 SRAM macros.
 
-![tile after the closure ECO](runs/spmv_tile_closure.png)
+![tile of release 1.0](runs/spmv_tile_release.png)
 
-Both levels give **SIGNOFF PASS** on the builds made here: the partition
-(`spmv_lane`, 29 checks), the tile (`spmv_tile`, 29 checks, after its closure
-ECO) and the partition's late-change ECO (`spmv_lane_eco`, 30 checks). Flat
-timing across both levels passes at SS and FF, with the frozen partition and
-with its ECO. Release 1.0 has **not** been made: `make signoff` from a clean
-checkout has not completed on the final flow. The tile on the ECO partition
-(`spmv_tile_eco`) gives SIGNOFF PASS too (30 checks, pins and outline held). The open items are listed below and in `signoff/pending`.
+**Release 1.0 is commit `da520c1`.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout gives SIGNOFF PASS with the release bars for the partition
+(`spmv_lane`, 28 checks), the tile after its closure ECO (`spmv_tile`, 29
+checks), the partition's late-change ECO (`spmv_lane_eco`, 29 checks) and the
+tile on the ECO partition (`spmv_tile_eco`, 30 checks), and the own checks pass,
+flat timing across both levels among them (`runs/release_1.0.rst`). Every level
+was built in that checkout at `4310fad`, whose build inputs are the same by
+content key. `signoff/pending` is empty; what is still open or estimated is
+listed under Status, Open.
 
 ## Targets
 
-Figures from the runs in `runs/` (table in `runs/runs.rst`). The RTL is frozen at
-`0c6a29e`; the tile figures are from build `tile_r3`, flow variant `closure`
-(the base run of `runs/spmv_tile_route3.rst` and the closure ECO of
-`runs/spmv_tile_closure.rst`, flow at `b39cbde`). Figures that rest on the
-typical-only SRAM views are estimates.
+Figures from the release run (`runs/release_1.0.rst`) unless a row names
+another record (table in `runs/runs.rst`). The RTL is frozen at `0c6a29e`. The
+partition and the tile's base run are byte for byte the builds of
+`runs/spmv_lane_route.rst` and `runs/spmv_tile_route3.rst`; the closure ECO
+(`runs/spmv_tile_closure.rst`) was rebuilt by `make tile-eco` in the release run.
+Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile: setup +3.1 ps at SS, hold +3.5 ps at FF | `spmv_lane_route.rst`, `spmv_tile_closure.rst` | met |
-| Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes at both levels | `spmv_tile_closure.rst` | met |
-| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew 36.3 ps at SS and 34.2 ps at FF against 44.4 ps | `spmv_tile_closure.rst` | met |
-| Register port delays | 2 ns | in the tile SDC; met on the routed tile | `spmv_tile_closure.rst` | met |
-| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% (`scripts/vt_share.py`) | own checks on the closure tile | met |
-| Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um, measured on the final tile by `scripts/check_tile_floorplan.py` | own checks on the closure tile | met |
+| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile: setup +1.2 ps at SS, hold +3.7 ps at FF | `release_1.0.rst` | met |
+| Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes at both levels | `release_1.0.rst` | met |
+| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew 36.4 ps at SS and 34.2 ps at FF against 44.4 ps | `release_1.0.rst` | met |
+| Register port delays | 2 ns | in the tile SDC; met on the routed tile | `release_1.0.rst` | met |
+| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% (`scripts/vt_share.py`) | own checks of the release run | met |
+| Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um, measured on the final tile by `scripts/check_tile_floorplan.py` | own checks of the release run | met |
 | Partition starting utilization | 53% | 52.78% | `spmv_lane_place.rst` | met (within 1 point) |
 | Outlines at freeze | partition 11,614 um2, tile 76,681 um2 | 54.864 x 211.680 um and 276.912 um square | sign-off goals of both levels | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile VDD 1.64%, VSS 1.56%, worst at the east spine's foot repeaters (estimates, specified SRAM powers) | sign-off of each level, `spmv_tile_closure.rst` | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile VDD 1.64%, VSS 1.56%, worst at the east spine's foot repeaters (estimates, specified SRAM powers) | `release_1.0.rst` | met |
 | Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.785 (12.56 per cycle on 16 multipliers, estimate), also with the late change | tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
-| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (26,778 placed with scan, repeaters, clock and hold buffers) | `spmv_tile_closure.rst` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | partition: SIGNOFF PASS (29 checks); tile: SIGNOFF PASS (29 checks) | `spmv_lane_route.rst`, `spmv_tile_closure.rst` | met on builds here; not yet from a clean checkout |
-| Flat timing across both levels | clean at SS and FF | setup +3.1 ps at SS, hold +3.5 ps at FF, the same with the ECO partition | `spmv_tile_closure.rst` | met |
-| Late change (ECO) | signed off with outline and pins kept | partition ECO: SIGNOFF PASS (30 checks), pins, outline and placement unchanged, 4 gates added, 1 changed, equivalent to the patched RTL; tile on the ECO partition: SIGNOFF PASS (30 checks), pins and outline held | `spmv_lane_eco.rst`, `spmv_tile_closure.rst` | met on builds here |
+| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (26,777 placed with scan, repeaters, clock and 3,457 hold buffers) | `release_1.0.rst` | recorded; nothing padded or cut |
+| Sign-off of both levels | SIGNOFF PASS | with the release bars, from a clean checkout: partition SIGNOFF PASS (28 checks), tile SIGNOFF PASS (29 checks) | `release_1.0.rst` | met, release 1.0 (`da520c1`) |
+| Flat timing across both levels | clean at SS and FF | setup +4.3 ps at SS, hold +3.7 ps at FF; with the ECO partition the same (+4.3 ps, +3.7 ps) | `release_1.0.rst` | met |
+| Late change (ECO) | signed off with outline and pins kept | with the release bars: partition ECO SIGNOFF PASS (29 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, 4 gates added, 1 changed, equivalent to the patched RTL; tile on the ECO partition SIGNOFF PASS (30 checks), pins and outline held | `spmv_lane_eco.rst`, `release_1.0.rst` | met, release 1.0 |
 
 ## Status
 
@@ -63,15 +66,18 @@ typical-only SRAM views are estimates.
   freed, setup and hold repair with the partitions' early delays derated and extra
   hold uncertainty at their clock pins (the partition's fast view reads about
   15 ps kinder than its netlist on outputs and 9 to 10 ps on inputs), and four
-  spine drivers swapped for their LVT twins. Sign-off: SIGNOFF PASS, setup
-  +3.1 ps at SS, hold +3.5 ps at FF, port-register skew 36.3 ps, clock-pin slew
-  54.0 ps at TT, worst slew 310.4 ps.
+  spine drivers swapped for their LVT twins. Sign-off of the database built by
+  hand round by round: setup +3.1 ps at SS, hold +3.5 ps at FF. Sign-off of the
+  one that `make tile-eco` built in the release run: setup +1.2 ps at SS, hold
+  +3.7 ps at FF, port-register skew 36.4 ps at SS and 34.2 ps at FF, clock-pin
+  slew 54.6 ps at TT, worst slew 310.4 ps.
 - The DRT-1231 stop of detailed routing in the ECO rounds is handled by listing
   the pin from the log and running the round again with its net rerouted; it
   happened on one pin in each round.
-- Flat timing across both levels passes at SS (+3.1 ps) and FF (+3.5 ps) on the
-  final closure tile, with the frozen partition and with the ECO partition (`make
-  own-flat-tile`, `own-flat-tile-eco`). Review finding 9 is covered by this run.
+- Flat timing across both levels passes on the release tile at SS (+4.3 ps) and
+  FF (+3.7 ps) with the frozen partition, and the same (+4.3 ps, +3.7 ps) with the ECO partition
+  (`make own-flat-tile`, `own-flat-tile-eco`). Review finding 9 is covered by
+  this run.
 - The late change: specification (doc/interface.rst, Uncorrectable-row change),
   model switch and Murphi runs, RTL patch (`eco/`), bench patch with directed
   tests at both levels, the partition ECO (`make lane-eco`, SIGNOFF PASS of
@@ -84,11 +90,34 @@ typical-only SRAM views are estimates.
   pass.
 - `make handoff` writes the hand-off views into `build/handoff` from the ECO
   databases (doc/integration.rst).
-- `make signoff` from a clean checkout was started at `ae5109b` and rebuilt the
-  partition and the tile through routing with the same figures as the builds
-  here (partition +17.8/+6.3 ps, tile global route -2.8/-2.8 ps, the ECO's start
-  -7.9/-2.9 ps); it was stopped in the ECO's timing round, which later commits
-  changed. It has not been run on the final flow.
+- Release 1.0 (`runs/release_1.0.rst`): `make signoff` in a fresh clone built
+  every level at `4310fad`. The partition, the partition ECO and the tile's base
+  run came out byte for byte as the builds recorded before; the closure ECO's
+  clock round routed 21 vias differently from the round run by hand at an
+  earlier flow commit, so the release tile is its own database (setup +1.2 ps
+  rather than +3.1 ps). That invocation's sign-offs stopped at once, because
+  `signoff` refuses `--record` with `--release`; `make signoff
+  SIGNOFF_FLAGS=--release` in the same checkout at `da520c1` (same content keys)
+  kept every stage and gave SIGNOFF PASS for all four configurations, with the
+  own checks passing.
+
+### Open
+
+- `signoff/pending` is empty: no check of either level fails.
+- The kit's SRAM views have no layout (the GDS holds the 48 macros as empty
+  cells) and a typical corner only, so every path through a macro, the power and
+  the IR drop are estimates.
+- `runs/signoff.csv` holds the figures of the runs recorded before the release
+  (`--record` at flow `b39cbde` for the tile); the release runs compared their
+  figures with it and passed its `record` check.
+- Weaknesses: the slow inner clock net of the dealer branch (one repair buffer
+  driving 30 leaves) and the clock repeater chains remain, worked round register
+  by register by the ECO; the ECO's detailed routing reruns whole-die passes
+  (about 9 minutes each) even for a few nets, and its last round runs a second
+  pass, with a 25-minute detailed route that changes nothing, when the only
+  spine net over its slew bar has a driver with no faster twin; the ECO rounds
+  repeat exactly only at 8 threads; `sts_row_done` of the partitions is unread
+  at the top and `csr_ack` is one AND gate after its register (frozen RTL).
 
 ## Layout of the repository
 
