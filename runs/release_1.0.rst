@@ -171,6 +171,21 @@ Own checks of the same invocation::
 
 The log's verdict and summary lines are in ``release_1.0_signoff.txt``.
 
+Record and hand-off on the release build
+----------------------------------------
+
+After the release run, ``signoff run --record`` of ``signoff/spmv_tile.toml`` and
+``signoff/spmv_tile_eco.toml`` on the same build (10 threads, own ``--out``)
+wrote the release tile's figures into ``runs/signoff.csv``::
+
+   SIGNOFF PASS spmv_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS spmv_tile_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The tile's rows changed in setup slack (0.003121 to 0.001198 ns), hold slack
+(0.003512 to 0.003659 ns), cell area (4,136.55 to 4,136.45 um2), wire length
+(299,776 to 299,762 um) and power (289.687 to 289.689 mW). The partition's rows
+are unchanged. ``make handoff`` on the release build wrote its 23 files.
+
 Weaknesses seen in this run
 ---------------------------
 

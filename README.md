@@ -107,9 +107,12 @@ Figures that rest on the typical-only SRAM views are estimates.
 - The kit's SRAM views have no layout (the GDS holds the 48 macros as empty
   cells) and a typical corner only, so every path through a macro, the power and
   the IR drop are estimates.
-- `runs/signoff.csv` holds the figures of the runs recorded before the release
-  (`--record` at flow `b39cbde` for the tile); the release runs compared their
-  figures with it and passed its `record` check.
+- The release runs compared their figures with `runs/signoff.csv` as it stood
+  (the tile's rows from its `--record` run at flow `b39cbde`) and passed its
+  `record` check. The tile's rows now come from `--record` runs of
+  `spmv_tile` and `spmv_tile_eco` on the release build (SIGNOFF PASS, 28 and 29
+  checks, `record` not applicable in a recording run); the partition's rows
+  stand, its builds being byte for byte the same.
 - Weaknesses: the slow inner clock net of the dealer branch (one repair buffer
   driving 30 leaves) and the clock repeater chains remain, worked round register
   by register by the ECO; the ECO's detailed routing reruns whole-die passes
