@@ -353,11 +353,22 @@ port registers at SS and +12.0 to +29.9 ps at FF (placement parasitics,
 
 Flat timing across both levels on the release tile reads setup +4.3 ps at SS
 and hold +3.7 ps at FF with the frozen partition, and the same (+4.3 ps, +3.7 ps) with its ECO
-(``runs/release_1.0.rst``). The partition's fast view reads about 15 ps
-more hold slack than its netlist on paths from its outputs and 9 to 10 ps on
-paths into it; the tile's hold repair asks those paths for that much more, and
-a chip that times the tile on the partition's views should keep the same
-margins there.
+(``runs/release_1.0.rst``).
+
+The partition's timing views carry its own OCV. Each input's setup and hold
+margins are timed with the derates, at an input slew of 8 ps at FF, 12 ps at TT
+and 17 ps at SS, and each output has two clock-to-output arcs, early and late,
+told apart by ``sdf_cond`` (``"early"`` and ``"late"``), each timed with the
+derates at a 2 fF load outside. A tool that times a level above on these views
+must therefore apply no derate of its own to the ``spmv_lane`` cell, as the
+tile's constraints do with ``set_timing_derate -early 1.0`` and ``-late 1.0``
+on it, and must take the early arc for minimum paths and the late one for
+maximum paths, as OpenSTA does. ``write_timing_model`` alone writes plain arcs,
+and a top that derated them read 15 ps more hold slack than the netlist on the
+partition's outputs at FF, and 9 to 10 ps into it (``runs/spmv_lane_views.rst``).
+``scripts/view_check.sh`` times every partition pin of the tile on the views and
+on the netlists at SS and FF, and fails where the worst setup or hold slack
+through a pin differs by more than 2 ps.
 
 Timing at the tile ports
 ------------------------
@@ -446,8 +457,9 @@ Hand-off files
 ``make handoff`` writes the hand-off into ``build/handoff`` from the final
 databases of both levels. It checks that every input exists, that the tile GDS
 holds the partition's full layout in all four placements, the same as the
-partition's own GDS, and that the partition's LEF holds its pins in the order of
-its pin list. It fails on a missing input or on any of these checks.
+partition's own GDS, that the partition's LEF holds its pins in the order of
+its pin list, and that every SDC stands alone and times its layout as the
+project's constraints do. It fails on a missing input or on any of these checks.
 
 .. list-table::
    :header-rows: 1
@@ -466,9 +478,12 @@ its pin list. It fails on a missing input or on any of these checks.
      - Tile parasitics at SS and FF
    * - ``spmv_lane_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Partition parasitics at SS, TT and FF
-   * - ``constraints/spmv_tile/``, ``constraints/spmv_lane/``
-     - SDC of each level by mode (``func.sdc``, ``shift.sdc``) and the files they
-       source
+   * - ``constraints/spmv_lane/``
+     - Partition SDC by mode and corner: ``func_slow.sdc``, ``func_typ.sdc``,
+       ``func_fast.sdc``, ``shift_slow.sdc``, ``shift_typ.sdc``, ``shift_fast.sdc``
+   * - ``constraints/spmv_tile/``
+     - Tile SDC by mode at SS and FF: ``func_slow.sdc``, ``func_fast.sdc``,
+       ``shift_slow.sdc``, ``shift_fast.sdc``
    * - ``spmv_lane_budget.txt``
      - Partition clocks, port-register latency by corner, and the budget of
        every port by mode
@@ -485,18 +500,34 @@ be checked with ``awk '{print $1 "  " $3}' MANIFEST | sha256sum -c`` in the
 folder.
 
 The partition's views come from ``HANDOFF_LANE_RESULTS``, which defaults to the
-frozen partition's results folder, and its latency reports from
-``HANDOFF_LANE_REPORTS``, the matching reports folder. For the late change they
-are pointed at the ECO database (``make handoff HANDOFF_LANE_RESULTS=...``). The
-target then fails unless the tile GDS in ``HANDOFF_TILE_RESULTS`` was merged with
-that database's layout and the ECO abstract holds every partition pin on its edge
-in the spine's order.
+ECO partition's results folder, and its latency reports from
+``HANDOFF_LANE_REPORTS``, the matching reports folder. The tile's come from
+``HANDOFF_TILE_RESULTS``, which defaults to the tile on the ECO partition. The
+target fails unless that tile GDS was merged with the partition's layout and the
+partition's abstract holds every pin on its edge in the spine's order.
 
-The SDC files take the mean clock arrival from the sign-off command's SDC
-procedures (``/opt/signoff/sdc.tcl``), which a tool that reads them must find.
-They must be read after the parasitics, with clocks propagated and the Tcl
-variable ``clock_tree_built`` set to 1. Otherwise the port delays count from an
-ideal clock edge and the tile's inputs read large false hold violations.
+A tool reads the SDC of the mode and corner that it times, together with the
+level's netlist and that corner's Liberty and SPEF. The tile needs the
+partition's Liberty view of the same corner too. Each file propagates its clocks,
+sources nothing, calls no procedure and gives every port delay as a number from
+the edge at the clock port. Times are in ps and capacitances in fF, the ASAP7
+Liberty units. The delays are those of the built layout at that corner, so a
+changed clock tree needs new files.
+
+The project's constraints count port delays from the clock pin of a register
+near the mean clock arrival, which the sign-off command's SDC procedures find on
+the routed tree as the SDC is read. ``scripts/handoff_sdc.tcl`` reads them so on
+the final database, one mode and corner at a time, writes them with
+``write_sdc`` and adds that pin's clock arrival at the corner to each delay
+(the late arrival to a maximum and the early one to a minimum, subtracted on
+outputs), which is how OpenSTA times a delay against a pin. It fails where
+``write_sdc`` leaves out a kind of command that the constraints used, or where
+the written file, read alone in a second session, gives any pin a setup or hold
+slack more than 0.01 ps from that with the project's constraints.
+``scripts/handoff_sdc_alone.tcl`` then fails on a handed-off file that holds a
+command other than SDC, a variable, a path under ``/opt`` or a delay against a
+pin. ``make -f flow/signoff.mk own-checks-broken`` runs it on an SDC made bad on purpose
+(``tests/cases/handoff_sdc/``), where it must fail.
 
 Open items
 ----------

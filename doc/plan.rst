@@ -454,6 +454,18 @@ stage.
 
 The tile's own segments are 609 or 610 flip-flops long and the mgmt_clk chain 53,
 so a core chain holds about 1,946 flip-flops with the partitions' 334 or 335 each.
+
+The chains are stitched by location after global placement, along a serpentine
+over bands of eight rows, and cut into runs of equal length. Once the clock tree
+is built, each chain keeps its flip-flops, its first and last flip-flop and its
+ports, and is threaded again (``scan_relink_by_leaf`` in ``flow/lib/scan.tcl``):
+the flip-flops of one clock leaf follow each other, and the leaves follow each
+other from the latest early clock arrival to the earliest. A shift path then
+crosses between leaves once for each leaf, and always from a leaf that is at
+least as late as the one that captures, so it needs no hold delay. Stitched by
+location alone, three shift paths in four crossed between leaves up to 42 ps
+apart at SS, and hold repair padded them. The threading costs about 5% more
+wire in the partition, since a leaf spans up to 25 um.
 The reset synchronizers' first two stages keep their asynchronous clear and are
 not scanned, and ``scan_mode`` holds that clear off in test.
 

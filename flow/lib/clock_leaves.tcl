@@ -81,3 +81,42 @@ proc clock_leaves_regroup {limit {capacity 0}} {
   }
   puts "clock_leaves_regroup: $moved register clock pins moved"
 }
+
+# A leaf buffer whose registers' centre lies more than limit um away, as the
+# builder leaves one where a gate's few far registers form a cluster of their
+# own, moves to that centre. The long wire is then on its input, driven from
+# the tree above, and not at the registers' clock pins.
+proc clock_leaves_move_far {limit} {
+  set limit [ord::microns_to_dbu $limit]
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend registers [$net getName] $iterm
+  }
+  set moved 0
+  dict for {name iterms} $registers {
+    set net [[lindex $iterms 0] getNet]
+    set driver [clock_leaves_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set buffer [$driver getInst]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x1 [expr {round($sum_x / [llength $iterms])}]
+    set y1 [expr {round($sum_y / [llength $iterms])}]
+    lassign [$buffer getLocation] x0 y0
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= $limit} continue
+    $buffer setLocation $x1 $y1
+    incr moved
+    puts [format "clock_leaves_move_far: %s to its %d registers, %.1f um" [$buffer getName] [llength $iterms] \
+      [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]]
+  }
+  puts "clock_leaves_move_far: $moved leaf buffers moved"
+}

@@ -181,12 +181,13 @@ proc scan_drive_port {port_name source buffer_master} {
     set buffer [odb::dbInst_create $block $master "[string map {[ _ ] {}} $port_name]_buffer"]
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $source
-    foreach iterm [$source getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $buffer setLocation {*}[[$iterm getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-      }
-    }
+    # The buffer stands at the port, so that the long wire from the chain's end
+    # is timed inside the block and the port's own net is short. A partition's
+    # timing view, whose output arc is read at the load outside, missed the
+    # wire's delay by up to 30 ps where the buffer stood at the last flop.
+    set box [[$block findBTerm $port_name] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
     set tie_inst [$tie getInst]
     odb::dbInst_destroy $tie_inst
     return
@@ -302,4 +303,159 @@ proc scan_link {flops head chain} {
     incr index
   }
   return $previous
+}
+
+# the scan flops whose SI a net reaches, directly or through buffers
+proc scan_next_flops {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[string match BUF* $master]} {
+        dict set ::scan_path_buffers [$inst getName] 1
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the flops of the chain that starts at net head, in order
+proc scan_trace {head} {
+  set flops {}
+  set net $head
+  while {1} {
+    set next [scan_next_flops $net]
+    if {[llength $next] == 0} {
+      return $flops
+    }
+    if {[llength $next] > 1} {
+      error "scan_trace: [$net getName] reaches [llength $next] scan inputs"
+    }
+    set flop [lindex $next 0]
+    if {[lsearch -exact $flops $flop] >= 0} {
+      error "scan_trace: the chain from [$head getName] loops at [$flop getName]"
+    }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      return $flops
+    }
+  }
+}
+
+# buffers met on the shift paths and left without a load, and the nets that
+# they leave without a driver or a load
+proc scan_sweep_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach name [dict keys $::scan_path_buffers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1)} continue
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      dict unset ::scan_path_buffers $name
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      if {$input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+        odb::dbNet_destroy $input
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# Once the tree is built, each chain is threaded again so that the flops of one
+# clock leaf follow each other, and the leaves follow each other from the
+# latest early clock arrival to the earliest. A shift path then launches from a
+# leaf at least as late as the one that captures it, which needs no hold delay.
+# The first and the last flop of every chain keep their places and their
+# connections to the ports.
+proc scan_relink_by_leaf {heads report_file} {
+  set report [open $report_file w]
+  puts $report "chain length leaves crossings_before crossings_after"
+  set total_before 0
+  set total_after 0
+  set chain 0
+  set orders {}
+  set ::scan_path_buffers {}
+  foreach head $heads {
+    set flops [scan_trace $head]
+    if {[llength $flops] < 3} {
+      error "scan_relink_by_leaf: the chain from [$head getName] holds [llength $flops] flops"
+    }
+    set middle [lrange $flops 1 end-1]
+    set arrivals {}
+    foreach flop $middle {
+      set pin [get_pins -quiet "[$flop getName]/CLK"]
+      if {[llength $pin] != 1} {
+        error "scan_relink_by_leaf: no clock pin of [$flop getName] in the timing graph"
+      }
+      dict lappend arrivals [[[$flop findITerm CLK] getNet] getName] [get_property $pin arrival_min_rise]
+    }
+    set ranks [dict map {leaf values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set keyed {}
+    set index 0
+    foreach flop $middle {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      lappend keyed [list [dict get $ranks $leaf] $leaf $index $flop]
+      incr index
+    }
+    set sorted [lsort -real -decreasing -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
+    set order [concat [list [lindex $flops 0]] [lmap entry $sorted {lindex $entry 3}] [list [lindex $flops end]]]
+    lappend orders $order
+    set before [scan_crossings $flops]
+    set after [scan_crossings $order]
+    incr total_before $before
+    incr total_after $after
+    puts $report [format "%d %d %d %d %d" $chain [llength $flops] [dict size $ranks] $before $after]
+    incr chain
+  }
+
+  # every SI but the first flop's is connected again, in the new order
+  foreach order $orders {
+    foreach flop [lrange $order 1 end] {
+      [$flop findITerm SI] disconnect
+    }
+  }
+  set chain 0
+  foreach order $orders {
+    set first [lindex $order 0]
+    scan_link [lrange $order 1 end] [[$first findITerm QN] getNet] "${chain}_leaf"
+    incr chain
+  }
+  set removed [scan_sweep_buffers]
+  close $report
+  puts "scan_relink_by_leaf: [llength $heads] chains, leaf crossings $total_before before and $total_after after, $removed buffers left without a load removed"
+}
+
+# how often a run of flops changes clock net
+proc scan_crossings {flops} {
+  set count 0
+  set previous ""
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr count
+    }
+    set previous $leaf
+  }
+  return $count
 }

@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source flow/lib/clock_latency.tcl
+source [file join [file dirname [info script]] setup.tcl]
 if {[llength $::env(CORNERS)] != 1} {
   error "abstract: load one corner, not $::env(CORNERS)"
 }
@@ -40,3 +41,53 @@ puts $out [format "%s: %d port registers, clock latency mean %.1f ps, earliest %
   $corner $count $mean $earliest $latest]
 close $out
 puts [exec cat $::env(REPORTS_DIR)/abstract_latency_$corner.txt]
+
+# The view's arcs with the OCV. write_timing_model sets the derates aside, and
+# the top applies its own to a view's delay arcs but not to its checks, nor to
+# the slews that the derates shorten inside the partition. At FF the view's
+# outputs read 15 ps later than the netlist in place and its inputs' hold
+# margins 9 ps short. So the checks are timed again here with the derates, each
+# output gets an early and a late clock-to-output arc, and the top's
+# constraints exempt the view from their derates.
+proc view_arrival {port side edge} {
+  set path [lindex [find_timing_paths -${edge}_to $port -path_delay $side] 0]
+  if {$path eq ""} {
+    error "abstract: no $side path to [get_full_name $port] ($edge)"
+  }
+  return [get_property [lindex [get_property $path points] end] arrival]
+}
+
+set figures [open $::env(REPORTS_DIR)/view_ocv_$corner.txt w]
+set outputs [get_ports -quiet -filter "direction == output" *]
+set_load $lane::view_output_load $outputs
+foreach port $outputs {
+  puts $figures [format "load %s %.5f" [get_full_name $port] $lane::view_output_load]
+  foreach {side label} {max late min early} {
+    puts $figures [format "output %s %s %.5f %.5f" [get_full_name $port] $label \
+      [view_arrival $port $side rise] [view_arrival $port $side fall]]
+  }
+}
+
+set period [get_property [get_clocks core_clk] period]
+set_clock_uncertainty -setup 0 [get_clocks core_clk]
+set_clock_uncertainty -hold 0 [get_clocks core_clk]
+set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
+set_input_delay 0 -clock core_clk $inputs
+set_input_transition [dict get $lane::view_input_slew $corner] $inputs
+foreach port $inputs {
+  set slacks {}
+  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    lappend slacks [get_property $port $property]
+  }
+  lassign $slacks setup_rise setup_fall hold_rise hold_fall
+  if {"INF" in $slacks} {
+    puts "abstract: [get_full_name $port] is not timed to a register ($slacks)"
+    continue
+  }
+  puts $figures [format "margin %s setup %.5f %.5f" [get_full_name $port] \
+    [expr {$period - $setup_rise}] [expr {$period - $setup_fall}]]
+  puts $figures [format "margin %s hold %.5f %.5f" [get_full_name $port] [expr {-$hold_rise}] [expr {-$hold_fall}]]
+}
+
+close $figures
+puts [exec python3 flow/spmv_lane/view_ocv.py $::env(RESULTS_DIR)/${name}_$corner.lib $::env(REPORTS_DIR)/view_ocv_$corner.txt]

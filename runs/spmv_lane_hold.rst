@@ -1,0 +1,134 @@
+Partition hold padding, timing views and clock leaves
+=====================================================
+
+Release 1.0's partition carries 2,155 hold buffers in 19,573 cells
+(``spmv_lane_route.rst``). These runs remove the causes, at the same outline,
+pins and RTL (``0c6a29e``), each built from synthesis to the timing views
+(``make lane-synth`` to ``lane-abstract``) and judged at the clock tree and by
+sign-off. They were built in folders of their own (``build/lane_r2`` and so on)
+and are named here by those folders.
+
+Causes
+------
+
+A probe on the placed partition removed the hold buffers of the clock tree
+stage, timed the tree again on placement parasitics and sorted every endpoint
+under the 10 ps margin at FF by kind (426 endpoints in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst hold slack at FF
+   * - SRAM inputs
+     - 188
+     - -63.3 ps (``u_replay1.u_rf/wdata_in[46]``)
+   * - partition inputs
+     - 119
+     - -26.0 ps (``ctl_inject_attempts[2]``)
+   * - scan inputs (SI)
+     - 81
+     - -18.1 ps
+   * - register to register
+     - 38
+     - -15.6 ps
+
+That probe ran after the chains had been threaded by leaf (below); stitched by
+location alone, 511 endpoints missed at the same stage. The SRAM views ask
+50 ps of hold at every corner, so each SRAM input needs about 60 ps of delay
+at FF, which took five BUFx2 each. The partition's flow barred the kit's delay
+cells (``HB1xp67`` to ``HB4xp67``) with the platform's list of unused cells, as
+the tile's flow already allows.
+
+Scan chains were stitched by location after placement, so three shift paths in
+four crossed between clock leaves (1,986 crossings in 2,672 flops), up to 42 ps
+apart at SS. A shift path from a flop to the next in the same leaf meets hold
+by itself: clock-to-output 29.3 ps at FF against 2.9 ps of hold time and 8 ps
+of uncertainty.
+
+Fixes
+-----
+
+- The chains are threaded again once the tree is built
+  (``scan_relink_by_leaf``, design plan, section Test): 487 crossings in all,
+  each from a leaf at least as late as the one that captures.
+- Hold repair may use the kit's delay cells, at the tree and at global route.
+- The flow repairs setup to 18 ps and hold to 9 ps: the partition's targets are
+  15 ps and 5 ps, and sign-off read setup equal to the flow's final report,
+  while extraction took 4 ps of hold in release 1.0.
+
+.. list-table:: Hold buffers inserted at the clock tree stage (placement parasitics)
+   :header-rows: 1
+
+   * - Run
+     - Chains
+     - Delay cells
+     - Hold buffers
+   * - ``lane_pos``
+     - threaded by leaf, leaves in chain order
+     - barred
+     - 1,004
+   * - ``lane_try``
+     - threaded by leaf, latest leaf first
+     - barred
+     - 904
+   * - ``lane_r2``
+     - threaded by leaf, latest leaf first
+     - free
+     - 366
+
+Threading by leaf costs wire: the routed partition has 118,600 um against
+112,770 um in release 1.0 (5%), with either order of the leaves.
+
+Runs to sign-off
+----------------
+
+``lane_r2`` (the three fixes, with the old margins of 0 and 10 ps) routed with
+507 hold buffers and failed sign-off on two items::
+
+   fail slew/func/TT: 66.852 ps (at most 60), u_sum.check_end[2]$_DFF_P_/CLK; 5 of 2674 pins over
+   fail cell_area_um2: 2659.7, recorded as 2787.6 (within 55.8)
+
+with setup +9.1 ps at SS (target +15) and hold +7.7 ps at FF. The worst setup
+path runs from the residue check's sum to the replay row base through two
+placement buffers that drive 27 and 14 fF. The slew miss is one leaf of the
+residue check's gate: its buffer stands at the branch point, 55 to 63 um from
+the five end flags that it clocks, and no leaf of the same gate lies nearer.
+The record items (cell area and wire length) fail because the figures changed,
+and are written again once the partition is signed off.
+
+``lane_r3`` repaired setup to 18 ps and hold to 9 ps and gave that leaf two
+repeaters. Setup came to +35.1 ps and hold to +6.1 ps, with 488 hold buffers,
+and clock-pin slew passed, but the repeaters brought the five flags late::
+
+   fail port_skew/func/SS/core_clk: 0.062533 ns (at most 0.0444), u_sum.check_end[2]$_DFF_P_/CLK at 0.3929, mean 0.3303; 5 of 2674 port registers over
+
+``lane_r4`` moves such a leaf buffer to its registers instead
+(``clock_leaves_move_far``), so the long wire is on its input, driven from the
+tree above. Two leaf buffers moved, by 35.4 and 76.5 um.
+
+.. list-table:: Hold buffers of the routed partition by class (``flow/spmv_lane/hold_report.tcl``)
+   :header-rows: 1
+
+   * - Class
+     - ``lane_r2``
+     - ``lane_r3``
+   * - scan shift
+     - 103
+     - 95
+   * - partition inputs
+     - 115
+     - 103
+   * - partition outputs
+     - 0
+     - 0
+   * - SRAM inputs
+     - 69
+     - 68
+   * - register to register
+     - 220
+     - 222
+   * - all
+     - 507
+     - 488
