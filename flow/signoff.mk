@@ -12,7 +12,7 @@ SIGNOFF_TILE_STAGES = $(foreach stage,$(SIGNOFF_TILE_FLOW),$(filter $(stage),$(S
 SIGNOFF_ECO_STAGES = eco-rtl lane-eco tile-lane-eco
 
 OWN_CHECKS = own-vt-lane own-vt-tile own-scan-lane own-scan-tile own-fourstate own-flat-lane own-flat-tile \
-	own-floorplan-tile own-flat-tile-eco
+	own-floorplan-tile own-flat-tile-eco own-views
 
 .PHONY: signoff own-checks own-checks-broken $(OWN_CHECKS)
 
@@ -45,6 +45,10 @@ own-flat-tile:
 own-flat-tile-eco:
 	LANE_RESULTS=build/spmv_lane/results/asap7/spmv_lane/eco TILE_RESULTS=build/spmv_tile/results/asap7/spmv_tile/eco \
 		FLAT_OUT=build/own_checks/flat_eco THREADS=$(OWN_THREADS) bash scripts/flat_timing.sh tile
+
+# the partition's timing views against its netlist and parasitics, in the tile
+own-views:
+	TILE_RESULTS=$(OWN_TILE_RESULTS) THREADS=$(OWN_THREADS) bash scripts/view_check.sh
 
 # channels, partition sides, pin orders, routing layers and outline of the final tile
 OWN_FLOORPLAN_OUT ?= build/own_checks/floorplan
@@ -115,6 +119,8 @@ own-checks-broken:
 	! python3 scripts/vt_share.py tests/cases/vt_share/slvt_heavy.v
 	! bash scripts/scan_shift.sh lane --break chain
 	! THREADS=$(OWN_THREADS) bash scripts/flat_timing.sh lane --break spef
+	! TILE_RESULTS=$(OWN_TILE_RESULTS) THREADS=$(OWN_THREADS) bash scripts/view_check.sh --break view
+	! tclsh scripts/handoff_sdc_alone.tcl tests/cases/handoff_sdc/sourced.sdc
 	! bash scripts/fourstate.sh --break reset
 	! python3 scripts/check_tile_floorplan.py --report tests/cases/check_tile_floorplan/channel_wide.json
 	! python3 scripts/check_tile_floorplan.py --report tests/cases/check_tile_floorplan/south_pin_swapped.json

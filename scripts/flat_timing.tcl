@@ -38,6 +38,12 @@ set lane_results [env_or LANE_RESULTS build/spmv_lane/results/asap7/spmv_lane/ba
 set tile_results [env_or TILE_RESULTS build/spmv_tile/results/asap7/spmv_tile/base]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
+# FLAT_VIEWS=1 times the tile on the partition's timing view of the corner in
+# place of its netlist, and FLAT_BOUNDARY names a file for the worst slack
+# through each partition pin
+set views [env_or FLAT_VIEWS 0]
+set boundary [env_or FLAT_BOUNDARY ""]
+
 switch -- $corner {
   slow { set kit_corner SS; set check max; set check_name setup }
   fast { set kit_corner FF; set check min; set check_name hold }
@@ -46,10 +52,17 @@ switch -- $corner {
 if {$scope ni {tile lane}} {
   flat_fail "FLAT_SCOPE must be tile or lane, not '$scope'"
 }
+if {$views && $scope ne "tile"} {
+  flat_fail "FLAT_VIEWS needs FLAT_SCOPE tile"
+}
 
 # every input before any is read, so that a missing one stops the run at once
-set lane_netlist [need_file $lane_results/6_final.v]
-set lane_spef [need_file $lane_results/6_final_$corner.spef]
+if {$views} {
+  set lane_view [need_file $lane_results/spmv_lane_$corner.lib]
+} else {
+  set lane_netlist [need_file $lane_results/6_final.v]
+  set lane_spef [need_file $lane_results/6_final_$corner.spef]
+}
 if {$scope eq "tile"} {
   set tile_netlist [need_file $tile_results/6_final.v]
   set tile_spef [need_file $tile_results/6_final_$corner.spef]
@@ -78,8 +91,12 @@ foreach library $libraries {
   }
 }
 
-# netlists; the partition's netlist stands in for its abstract
-if {[catch {read_verilog $lane_netlist} message]} {
+# netlists; the partition's netlist stands in for its abstract, unless its view is timed
+if {$views} {
+  if {[catch {read_liberty $lane_view} message]} {
+    flat_fail "read_liberty $lane_view: $message"
+  }
+} elseif {[catch {read_verilog $lane_netlist} message]} {
   flat_fail "read_verilog $lane_netlist: $message"
 }
 if {$scope eq "tile"} {
@@ -98,7 +115,11 @@ if {$scope eq "tile"} {
     if {[llength $cell] != 1} {
       flat_fail "$lane not found in $top"
     }
-    if {[get_property $cell ref_name] ne "spmv_lane" || [$cell is_leaf] || [llength [get_cells -quiet $lane/*]] == 0} {
+    if {$views} {
+      if {[get_property $cell ref_name] ne "spmv_lane" || ![$cell is_leaf]} {
+        flat_fail "$lane is not linked to the partition view"
+      }
+    } elseif {[get_property $cell ref_name] ne "spmv_lane" || [$cell is_leaf] || [llength [get_cells -quiet $lane/*]] == 0} {
       flat_fail "$lane is not linked to the partition netlist"
     }
   }
@@ -107,8 +128,10 @@ if {$scope eq "tile"} {
 # parasitics: the top's own nets, then each copy of the partition
 if {$scope eq "tile"} {
   set spef_reads [list [list $tile_spef {}]]
-  foreach lane $lanes {
-    lappend spef_reads [list $lane_spef $lane]
+  if {!$views} {
+    foreach lane $lanes {
+      lappend spef_reads [list $lane_spef $lane]
+    }
   }
 } else {
   set spef_reads [list [list $lane_spef {}]]
@@ -185,6 +208,50 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
 set worst [worst_slack -$check]
 set total [total_negative_slack -$check]
 puts [format "flat %s %s %s: WNS %+.1f ps, TNS %.1f ps" $scope $kit_corner $check_name $worst $total]
+
+# Worst setup and hold slack of the paths through each partition pin. On the
+# view that is the pin itself. On the netlist it is the partition's own cells
+# on the pin's net: the loads of an input and the driver of an output.
+if {$boundary ne ""} {
+  set out [open $boundary w]
+  foreach lane $lanes {
+    foreach pin [get_pins $lane/*] {
+      set direction [get_property $pin direction]
+      if {$direction ni {input output}} {
+        flat_fail "[get_full_name $pin] is $direction"
+      }
+      if {[get_full_name $pin] in [get_full_name [get_pins -quiet $lane/core_clk]]} continue
+      if {$views} {
+        set inner [list $pin]
+      } else {
+        set inner {}
+        set net [$pin net]
+        if {$net ne "NULL"} {
+          foreach leaf [get_pins -quiet -leaf -of_objects $net] {
+            if {[string first $lane/ [get_full_name $leaf]] != 0} continue
+            if {($direction eq "input") == ([get_property $leaf direction] eq "input")} {
+              lappend inner $leaf
+            }
+          }
+        }
+      }
+      set setup INF
+      set hold INF
+      foreach leaf $inner {
+        foreach {side property} {setup slack_max hold slack_min} {
+          set slack [get_property $leaf $property]
+          if {$slack ne "INF" && [string is double -strict $slack] && abs($slack) < 1e29
+              && ([set $side] eq "INF" || $slack < [set $side])} {
+            set $side $slack
+          }
+        }
+      }
+      puts $out [format "%s %s %s %s" [get_full_name $pin] $direction $setup $hold]
+    }
+  }
+  close $out
+  puts "flat: boundary slacks written to $boundary"
+}
 if {$worst < 0} {
   flat_fail "$check_name slack [format %+.1f $worst] ps at $kit_corner"
 }
