@@ -54,7 +54,7 @@ tile-place: tile-views
 tile-cts: tile-views
 	$(TILE_ORFS) do-cts
 	for corner in slow fast; do \
-		$(TILE_ORFS) run RUN_SCRIPT=flow/lib/tile_clock_report.tcl RUN_LOG_NAME_STEM=tile_clock_$$corner \
+		$(TILE_ORFS) run RUN_SCRIPT=flow/lib/tile_clock_report.tcl RUN_LOG_NAME_STEM=tile_clock_4_cts_$$corner \
 			CORNERS=$$corner TILE_LANE_REPORTS=$(TILE_LANE_REPORTS) || exit 1; \
 	done
 
@@ -68,11 +68,12 @@ tile-route: tile-views
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The last violations are repaired on the routed database in a variant of its
-# own, in two rounds, each on the extraction of the database before it: the
-# clock round (eco_clock.tcl) and the timing round (eco.tcl). The variant then
-# goes through the flow's fill, final report and GDS steps. TILE_ECO_START
-# names the routed database the stage starts from, the base run's by default,
-# and TILE_ECO_VARIANT the variant it writes.
+# own, in one timing round (eco.tcl) on the extraction of the routed database,
+# and a last round that passes a clean database through unchanged. The clock
+# tree is finished at the clock stage and needs no round of its own. The
+# variant then goes through the flow's fill, final report and GDS steps.
+# TILE_ECO_START names the routed database the stage starts from, the base
+# run's by default, and TILE_ECO_VARIANT the variant it writes.
 TILE_ECO_VARIANT ?= closure
 TILE_ECO_START ?= $(TILE_WORK)/results/asap7/spmv_tile/base
 TILE_ECO_HOLD_MARGIN ?= 6
@@ -104,8 +105,6 @@ tile-eco: tile-views
 	cp $(TILE_ECO_START)/5_route.odb $(TILE_ECO_RESULTS)/eco_start.odb
 	cp $(TILE_ECO_START)/5_route.sdc $(TILE_ECO_RESULTS)/eco_start.sdc
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_start TILE_ECO_DB=eco_start
-	$(call tile_eco_round,flow/spmv_tile/eco_clock.tcl,5_4_eco_clock,eco_clock.odb)
-	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_clock TILE_ECO_DB=eco_clock
 	$(call tile_eco_round,flow/spmv_tile/eco.tcl,5_4_eco,5_route.odb)
 	for pass in 1 2; do \
 		cp $(TILE_ECO_RESULTS)/5_route.odb $(TILE_ECO_RESULTS)/eco_timing.odb && \
@@ -126,6 +125,10 @@ tile-final: tile-views
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) do-gds
 	$(TILE_ORFS) run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report
+	for corner in slow fast; do \
+		$(TILE_ORFS) run RUN_SCRIPT=flow/lib/tile_clock_report.tcl RUN_LOG_NAME_STEM=tile_clock_6_final_$$corner \
+			CORNERS=$$corner TILE_CLOCK_STAGE=6_final TILE_LANE_REPORTS=$(TILE_LANE_REPORTS) || exit 1; \
+	done
 	python3 flow/lib/layout_image.py $(TILE_RESULTS)/6_final.def $(TILE_REPORTS)/6_final.png $(TILE_LEFS)
 
 # supply sources for sign-off, from the same numbers as the mesh

@@ -357,96 +357,6 @@ namespace eval tile_clock {
     }
   }
 
-  # every clock net below a port, through buffers and clock gates
-  proc all_nets {port_name} {
-    set start [[[ord::get_db_block] findBTerm $port_name] getNet]
-    set found [dict create $start 1]
-    set queue [list $start]
-    while {[llength $queue] > 0} {
-      set current [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      foreach iterm [$current getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match ICG* $master])} {
-          continue
-        }
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $found [$out getNet]]} {
-            dict set found [$out getNet] 1
-            lappend queue [$out getNet]
-          }
-        }
-      }
-    }
-    return [dict keys $found]
-  }
-
-  # A tree net whose driver stands more than length um from the centre of its
-  # loads gets a chain of buffers along the way, the last one at that centre,
-  # so that no branch is one long wire. Wire delay does not scale between the
-  # corners as the buffers' delay does, and the branches that run up the spine
-  # channels otherwise reach the spine registers late at FF only.
-  proc repeat_long_nets {port_name length buffer_master} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $buffer_master]
-    set added 0
-    set index 0
-    foreach net [all_nets $port_name] {
-      set driver ""
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      if {$driver eq "" || [llength $loads] == 0} {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] x0 y0
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set x1 [expr {round($sum_x / [llength $loads])}]
-      set y1 [expr {round($sum_y / [llength $loads])}]
-      set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-      if {$distance <= $length} {
-        continue
-      }
-      set count [expr {int(ceil($distance / $length))}]
-      foreach iterm $loads {
-        $iterm disconnect
-      }
-      set feed $net
-      for {set step 1} {$step <= $count} {incr step} {
-        set name "clock_repeater_[incr index]"
-        while {[$block findInst $name] ne "NULL"} {
-          set name "clock_repeater_[incr index]"
-        }
-        set inst [odb::dbInst_create $block $master $name]
-        set out [odb::dbNet_create $block "${name}_net"]
-        $out setSigType CLOCK
-        [$inst findITerm A] connect $feed
-        [$inst findITerm Y] connect $out
-        $inst setLocation [expr {$x0 + ($x1 - $x0) * $step / $count}] [expr {$y0 + ($y1 - $y0) * $step / $count}]
-        $inst setPlacementStatus PLACED
-        set feed $out
-        incr added
-      }
-      foreach iterm $loads {
-        $iterm connect $feed
-      }
-      puts [format "tile_clock: %s, %d loads %.1f um from its driver, %d repeaters" [$net getName] [llength $loads] $distance $count]
-    }
-    puts "tile_clock: $added clock repeaters"
-  }
-
   # buffers of the tree left driving nothing, removed until none is left
   proc remove_idle_buffers {} {
     set removed 0
@@ -499,9 +409,12 @@ namespace eval tile_clock {
   # any corner, are fed again from an inner net of the tree (one that drives
   # buffers only, so that one more load barely moves it) driven within reach
   # um of the leaf. Each leaf tries the nets that the arrivals predict best,
-  # measured one at a time, and keeps the best, its own feed included.
-  proc balance_leaves {port_name target tolerance reach} {
+  # measured one at a time, and keeps the best, its own feed included. A leaf
+  # whose registers are mostly in the dict lead_pins (by clock pin name) aims
+  # lead ps before the target.
+  proc balance_leaves {port_name target tolerance reach {lead_pins {}} {lead 0.0}} {
     set corners [dict keys $target]
+    set goal $target
     set nets [tree_nets $port_name]
     set inner {}
     foreach net $nets {
@@ -537,6 +450,14 @@ namespace eval tile_clock {
       }
       set input [$leaf findITerm A]
       set feed [$input getNet]
+      set leading 0
+      foreach pin $pins {
+        if {[dict exists $lead_pins [get_full_name $pin]]} {
+          incr leading
+        }
+      }
+      set offset [expr {$leading > 0 && 2 * $leading >= [llength $pins] ? $lead : 0.0}]
+      set target [dict map {corner value} $goal {expr {$value - $offset}}]
       set reached [mean_arrivals $pins]
       set current [net_arrivals $feed $corners]
       if {[dict size $current] != [llength $corners] || [dict size $reached] != [llength $corners]} {

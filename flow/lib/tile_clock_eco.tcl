@@ -1,6 +1,7 @@
-# Clock-tree repairs on a routed database, timed on its extracted wires. They
-# change the tree's nets only where a load's slew or a port register's arrival
-# misses, and leave every other clock wire in place. Needs tile_clock.tcl.
+# Clock-tree repairs timed on the session's wires: the placement's estimate at
+# the clock stage, the extraction in an ECO round. They change the tree's nets
+# only where a load's slew or a port register's arrival misses, and leave every
+# other clock wire in place. Needs tile_clock.tcl and clock_repeat.tcl.
 
 namespace eval clock_eco {
   # worst slew at a net's loads, in ps, over the corners of the session
@@ -78,17 +79,18 @@ namespace eval clock_eco {
                    [groups [lrange $sorted $split end] [expr {$count - $first}]]]
   }
 
-  # A tree net whose registers' clock pins see more slew than sink_limit is
-  # cut into groups of about sink_group near loads. The group nearest the
-  # driver stays on it; each other group gets a copy of the driver, fed from
-  # the driver's own input net and placed at the group's centre, so that its
-  # loads keep about the same arrival. Nets that feed buffers only are left
-  # alone: a leaf buffer fed through a slow wire is late at the fast corner
-  # only, but cutting its net moves every register below it. Returns the
-  # names of the nets changed.
-  proc split_slow_nets {port_name sink_limit sink_group} {
+  # A tree net whose loads see more slew than sink_limit is cut into groups of
+  # about sink_group near loads. The group nearest the driver stays on it;
+  # each other group gets a copy of the driver, fed from the driver's own input
+  # net and placed at the group's centre, so that its loads keep about the
+  # same arrival. With kind registers, nets that clock two registers or more
+  # are judged on their registers. With kind buffers, nets that feed tree
+  # buffers alone are judged: cutting one moves the arrival of every register
+  # below it, so that is done before the tree is balanced. Returns the names
+  # of the nets changed.
+  proc split_slow_nets {port_name sink_limit sink_group {kind registers}} {
     set changed {}
-    foreach net [tile_clock::all_nets $port_name] {
+    foreach net [clock_nets_below $port_name] {
       set driver ""
       set loads {}
       set registers {}
@@ -109,8 +111,15 @@ namespace eval clock_eco {
           }
         }
       }
-      if {$driver eq "" || [llength $registers] < 2 || $fixed} {
+      if {$driver eq "" || $fixed} {
         continue
+      }
+      if {$kind eq "registers"} {
+        if {[llength $registers] < 2} continue
+        set judged $registers
+      } else {
+        if {[llength $registers] > 0 || [llength $loads] < 2} continue
+        set judged $loads
       }
       set driver_inst [$driver getInst]
       set master [$driver_inst getMaster]
@@ -122,7 +131,7 @@ namespace eval clock_eco {
       if {$feed eq "NULL"} {
         continue
       }
-      set slew [load_slew $registers]
+      set slew [load_slew $judged]
       if {$slew <= $sink_limit} continue
       set count [expr {max(2, int(ceil(double([llength $loads]) / $sink_group)))}]
       # the group whose centre lies nearest the driver keeps it

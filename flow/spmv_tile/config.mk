@@ -89,10 +89,9 @@ export TILE_SDC = constraints/spmv_tile/flow.sdc
 export TILE_LANE_REPORTS ?= build/spmv_lane/reports/asap7/spmv_lane/base
 export POST_CTS_TCL = $(TILE_DIR)/clock.tcl
 
-# Hold repair keeps 6 ps for flat timing, which reads a partition's boundary
-# paths a few picoseconds worse than its views do, and 4 ps for the step from
+# Hold repair keeps the tile's 3 ps hold target at FF and 4 ps for the step from
 # global-route to extracted parasitics.
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 7
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_DIR)/route_setup.tcl

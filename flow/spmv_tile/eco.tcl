@@ -1,12 +1,12 @@
-# Second round of the ECO stage: the database of the clock round, repaired on
-# its own extraction (made in a session of its own) and routed again where the
-# repair touched it. The result is this variant's 5_route.odb, from which the
-# flow's fill, final report and GDS steps go on.
-set eco_db eco_clock
+# Timing round of the ECO stage: the routed database, repaired on its own
+# extraction (made in a session of its own) and routed again where the repair
+# touched it. The result is this variant's 5_route.odb, from which the flow's
+# fill, final report and GDS steps go on.
+set eco_db eco_start
 set eco_label eco_before
 source flow/spmv_tile/eco_begin.tcl
 
-# port registers that the clock round left off the mean arrival
+# port registers that the clock stage left off the mean arrival once routed
 set target [clock_eco::register_mean core_clk]
 puts "clock_eco: registers' mean arrival $target"
 set registers [clock_eco::port_registers core_clk $::tile::port_patterns]
@@ -15,7 +15,7 @@ set moved [clock_eco::move_port_registers $registers $target $::tile::eco_port_t
 # those left without a leaf try once more at half as far again
 lappend moved {*}[clock_eco::move_port_registers $registers $target $::tile::eco_port_tolerance \
   $::tile::eco_port_good [expr {1.5 * $::tile::clock_reach}] $::tile::leaf_capacity $moved]
-clock_eco::delay_early_registers $registers $target $::tile::eco_port_tolerance $::tile::eco_delay_buffer \
+clock_eco::delay_early_registers $registers $target $::tile::eco_port_tolerance $::tile::clock_delay_buffer \
   $moved
 
 # scan_mode stands under case analysis in the flow's constraints, so no repair

@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source flow/spmv_tile/setup.tcl
 source flow/lib/timing_summary.tcl
 source flow/lib/tile_clock.tcl
+source flow/lib/clock_repeat.tcl
 source flow/lib/tile_clock_eco.tcl
 source flow/lib/eco_nets.tcl
 

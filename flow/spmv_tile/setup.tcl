@@ -58,43 +58,51 @@ namespace eval tile {
   variable leaf_capacity 24
   variable clock_repeat_length 60.0
 
+  # Clock-pin slew (ps at SS; the limit is 60 ps at TT, where slews read about
+  # 4% less) and port-register skew (ps; the limit is 44.4) that the clock
+  # stage allows on the placement's wires. A slower leaf is cut into groups of
+  # clock_sink_group loads. A port register (one that a port matching
+  # port_patterns reaches, or that reaches one) moves to a leaf that is
+  # clock_port_good ps off the mean at most, or when early is clocked through a
+  # clock_delay_buffer.
+  variable clock_sink_slew 52.0
+  # leaf buffers' input slew (ps at SS), and the groups of buffers that a
+  # slower net is cut into
+  variable clock_inner_slew 70.0
+  variable clock_inner_group 8
+  variable clock_sink_group 16
+  variable clock_port_tolerance 30.0
+  variable clock_port_good 22.0
+  variable clock_delay_buffer BUFx6f_ASAP7_75t_R
+  # the specification's port-register skew and clock-pin slew (TT) limits,
+  # which the clock report counts against
+  variable port_skew_limit 44.4
+  variable clock_pin_slew_limit 60.0
+  variable port_patterns {fab_* csr_* scan_in* scan_out*}
+  # the fabric's inputs, whose registers are clocked this many ps before the
+  # registers' mean arrival
+  variable fabric_input_patterns {fab_in_valid fab_in_data* fab_out_ready}
+  variable fabric_input_lead 15.0
+
   # The kit's delay cells, which the platform's list of unused cells bars,
   # serve hold repair: one of them stands for two or three buffers.
   variable hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-  # ECO stage. Clock: a tree net whose registers' clock pins see more than
-  # eco_sink_slew ps at the slow corner (the limit is 60 ps at the typical
-  # corner, where slews read about 4% less) is cut into groups of
-  # eco_sink_group loads. A port register more than eco_port_tolerance ps off
-  # the registers' mean arrival (the limit is 44.4 ps) moves to a leaf within
-  # clock_reach um that is eco_port_good ps off it at most; one still early is
-  # clocked through an eco_delay_buffer.
-  variable eco_sink_slew 58.0
-  variable eco_sink_group 16
+  # ECO stage. A port register more than eco_port_tolerance ps off the
+  # registers' mean arrival once routed (the limit is 44.4 ps) moves to a leaf
+  # within clock_reach um that is eco_port_good ps off it at most; one still
+  # early is clocked through a clock_delay_buffer.
   variable eco_port_tolerance 36.0
   variable eco_port_good 28.0
-  variable eco_delay_buffer BUFx6f_ASAP7_75t_R
-  variable port_patterns {fab_* csr_* scan_in* scan_out*}
-  # Hold repair derates the partitions' early delays by this factor beyond
-  # the constraints' early cell derate (ocv_early, as constraints/spmv_tile
-  # sets it): their fast view's clock-to-output arcs, about 200 ps, read about
-  # 15 ps longer than the netlist timed flat.
-  variable ocv_early 0.95
-  variable lane_early_derate 0.9
-  # Hold uncertainty at the partitions' clock pins in the same repair: the
-  # constraints' 8 ps and 12 ps for the fast view's reading of hold into the
-  # partition, 9 to 10 ps kinder than the flat netlist's.
-  variable lane_input_hold_uncertainty 20.0
   # slew repair of the ECO's timing round, in percent of the limit
   variable eco_slew_margin 20
   # Last round: a spine net over this slew (ps, slow corner; the limit is
   # 320) gets a faster driver, and setup and hold are repaired to this margin.
   variable eco_touch_slew 305.0
   variable eco_touch_margin 3
-  # Nets of cells within this many um beside a changed cell are routed again:
-  # 1 um in the clock round, which adds a few cells, and 0.3 um in the timing
-  # round, whose 280 changed cells would otherwise reroute 2,600 nets.
-  variable eco_clock_neighbour_reach 1.0
+  # Nets of cells within this many um beside a changed cell are routed again,
+  # since the timing round's 280 changed cells would otherwise reroute 2,600
+  # nets.
   variable eco_neighbour_reach 0.3
 
   # pins
