@@ -226,40 +226,49 @@ repeaters after the build. Such a branch is mostly wire, whose delay does not
 scale between corners as the buffers' does, and it brought the spine registers
 25 ps late at FF only. A register moved to a nearer leaf goes only to a leaf
 with fewer than 24 registers, since one leaf with 62 registers gave 100 ps of
-clock-pin slew at TT. Hold repair at the tile may use the kit's delay cells
+clock-pin slew at TT. Hold repair at both levels may use the kit's delay cells
 (HB1xp67 to HB4xp67), which the platform's list of unused cells otherwise bars.
+
+At the tile, before the tree is balanced, a tree net that feeds buffers and
+gives them more than 70 ps of slew at SS is cut among copies of its driver,
+about eight buffers each, so that no leaf buffer's input is slow: the builder's
+repair of long clock nets had left one BUFx24 feeding 30 leaf buffers at 137 to
+198 ps, and their registers came 44 to 48 ps late at FF only. The leaves that
+clock the registers capturing fabric inputs aim 15 ps before the mean arrival,
+since those inputs' minimum delay counts from the mean and a register at or
+after it needs delay cells for its hold time and the hold uncertainty. Once the
+partitions are joined, a leaf whose registers see more than 52 ps of slew at SS
+is cut into groups of 16, and a port register more than 30 ps off the mean moves
+to an ungated leaf within 40 um (then 60 um) that is 22 ps off it at most, or,
+when early, behind a BUFx6f of its own. These bounds leave room below the
+specification's 60 ps and 44.4 ps for routing. In the partition, a leaf buffer
+more than 30 um from its registers' centre moves there, as the tree builder
+left one 55 to 63 um from the residue check's end flags.
+
+``flow/lib/tile_clock_report.tcl`` reads the port-register skew, the slew at the
+registers' clock pins and at the leaf buffers' inputs, and the buffers of the
+builder's own repair left in the tree, at SS and FF, after the clock stage on
+placement parasitics and on the final base run on its extraction.
 
 Closure ECO at the tile
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The last misses of the routed tile are repaired on its routed database by
-``make tile-eco``, in two rounds, each timed on the extraction of the database
-before it, made in a session of its own:
+The clock stage already bounds the clock-pin slew and the port-register skew
+(section Clock trees), so the last misses of the routed tile are repaired on its
+routed database by ``make tile-eco`` in one timing round, timed on the
+extraction of the routed database, made in a session of its own:
 
-- Clock round (``flow/spmv_tile/eco_clock.tcl``). A leaf net whose registers'
-  clock pins see more than 58 ps of slew at SS (the limit is 60 ps at TT, where
-  the slews read about 4% less) is cut into groups of near registers, each group
-  beyond the first driven by a copy of the leaf buffer fed from the buffer's own
-  input net. Each port register (one that a fabric, register-port or scan port
-  reaches, or that reaches one) more than 36 ps off the mean clock arrival of
-  all core_clk registers in a corner moves to an ungated leaf within 40 um whose
-  registers are no more than 28 ps off it at both corners, and one still early
-  at both corners is clocked through a BUFx6f of its own, one for the early
-  registers of each leaf. Nets that feed buffers only are left alone, since a
-  slow branch feeds hundreds of registers.
-- Timing round (``flow/spmv_tile/eco.tcl``). The same port-register step on the
-  new extraction (with 60 um for registers that found no leaf within 40 um),
-  then slew repair with ``scan_mode`` freed from case analysis (the flow's
-  constraints hold it at 0, so no repair sees its port net otherwise), setup
-  repair with a 4 ps margin and hold repair with a 6 ps margin. Hold repair runs
-  with the partitions' early cell delays derated by a further 10% and with
-  20 ps of hold uncertainty at their clock pins in place of 8 ps: timed flat,
-  the paths from a partition's output registers to the spine read about 15 ps
-  less hold slack than the tile reads on the partition's fast view, and the
-  paths into a partition 9 to 10 ps less (runs/spmv_tile_closure.rst), and these
-  settings ask exactly those paths for that much more. The kit's delay cells
-  are free for hold repair alone, and every round bars the platform's unused
-  cells after loading its database, which the flow's own stages do for
+- Timing round (``flow/spmv_tile/eco.tcl``). Each port register more than 36 ps
+  off the mean clock arrival of all core_clk registers once routed moves to an
+  ungated leaf within 40 um (60 um for those that found none) whose registers
+  are no more than 28 ps off it at both corners, and one still early at both
+  corners is clocked through a BUFx6f of its own. Then come slew repair with
+  ``scan_mode`` freed from case analysis (the flow's constraints hold it at 0,
+  so no repair sees its port net otherwise), setup repair with a 4 ps margin
+  and hold repair with a 6 ps margin. The partitions' views carry their own
+  OCV, so hold repair reads them as the constraints give them. The kit's delay
+  cells are free for hold repair alone, and every round bars the platform's
+  unused cells after loading its database, which the flow's own stages do for
   themselves.
 - Last round (``flow/spmv_tile/eco_touch.tcl``). On the timing round's routed
   database and its extraction: a spine wire over 305 ps of slew at SS gets its
@@ -268,7 +277,7 @@ before it, made in a session of its own:
 
 In each round only new and resized cells are legalized, every unchanged cell
 locked, and only the nets whose pins changed or moved, the nets of the cells
-within 1 um beside a new or resized cell (whose pin access the new cell may
+within 0.3 um beside a new or resized cell (whose pin access the new cell may
 take), and the nets of any pin that an earlier attempt's router found no
 access point for (DRT-1231, after which the round runs again, at most three
 times) lose their wires and are routed again. The variant ``closure`` then goes
