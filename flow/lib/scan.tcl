@@ -383,12 +383,14 @@ proc scan_sweep_buffers {} {
 }
 
 # Once the tree is built, each chain is threaded again so that the flops of one
-# clock leaf follow each other, and the leaves follow each other from the
-# latest early clock arrival to the earliest. A shift path then launches from a
-# leaf at least as late as the one that captures it, which needs no hold delay.
-# The first and the last flop of every chain keep their places and their
-# connections to the ports.
-proc scan_relink_by_leaf {heads report_file} {
+# clock leaf follow each other. With order latency the leaves follow each other
+# from the latest early clock arrival to the earliest, so a shift path launches
+# from a leaf at least as late as the one that captures it and needs no hold
+# delay. With order course a leaf takes the mean place of its flops in the
+# chain, which keeps the chain's course and its wires short where it runs
+# through narrow channels. The first and the last flop of every chain keep
+# their places and their connections to the ports.
+proc scan_relink_by_leaf {heads report_file {order latency}} {
   set report [open $report_file w]
   puts $report "chain length leaves crossings_before crossings_after"
   set total_before 0
@@ -402,15 +404,22 @@ proc scan_relink_by_leaf {heads report_file} {
       error "scan_relink_by_leaf: the chain from [$head getName] holds [llength $flops] flops"
     }
     set middle [lrange $flops 1 end-1]
-    set arrivals {}
+    set keys {}
+    set index 0
     foreach flop $middle {
-      set pin [get_pins -quiet "[$flop getName]/CLK"]
-      if {[llength $pin] != 1} {
-        error "scan_relink_by_leaf: no clock pin of [$flop getName] in the timing graph"
+      if {$order eq "latency"} {
+        set pin [get_pins -quiet "[$flop getName]/CLK"]
+        if {[llength $pin] != 1} {
+          error "scan_relink_by_leaf: no clock pin of [$flop getName] in the timing graph"
+        }
+        set key [expr {-[get_property $pin arrival_min_rise]}]
+      } else {
+        set key $index
       }
-      dict lappend arrivals [[[$flop findITerm CLK] getNet] getName] [get_property $pin arrival_min_rise]
+      dict lappend keys [[[$flop findITerm CLK] getNet] getName] $key
+      incr index
     }
-    set ranks [dict map {leaf values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set ranks [dict map {leaf values} $keys {expr {[tcl::mathop::+ {*}$values] / double([llength $values])}}]
     set keyed {}
     set index 0
     foreach flop $middle {
@@ -418,7 +427,7 @@ proc scan_relink_by_leaf {heads report_file} {
       lappend keyed [list [dict get $ranks $leaf] $leaf $index $flop]
       incr index
     }
-    set sorted [lsort -real -decreasing -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
+    set sorted [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
     set order [concat [list [lindex $flops 0]] [lmap entry $sorted {lindex $entry 3}] [list [lindex $flops end]]]
     lappend orders $order
     set before [scan_crossings $flops]

@@ -91,16 +91,17 @@ clock_eco::delay_early_registers $port_registers $target $::tile::clock_port_tol
 estimate_parasitics -placement
 puts "tile_clock: registers after the port registers [tile_clock::mean_arrivals $registers]"
 
-# Chains threaded again by clock leaf and arrival. The core segments start at
-# the last partition's scan outputs, and the management chain at its port.
-estimate_parasitics -placement
+# Chains threaded again by clock leaf, along their course: ordered by arrival,
+# their wires crossed the spine channels and global routing overflowed there
+# (1,198 edges). The core segments start at the last partition's scan outputs,
+# and the management chain at its port.
 set last_lane [[ord::get_db_block] findInst [lindex $::tile::lanes end]]
 set heads {}
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend heads [[$last_lane findITerm "scan_out\[$chain\]"] getNet]
 }
 lappend heads [[[ord::get_db_block] findBTerm "scan_in\[8\]"] getNet]
-scan_relink_by_leaf $heads $::env(REPORTS_DIR)/scan_leaves.txt
+scan_relink_by_leaf $heads $::env(REPORTS_DIR)/scan_leaves.txt course
 
 # Port budgets count from the registers' mean clock arrival, which exists only
 # once the tree is built, so the constraints are read again before the repair.
