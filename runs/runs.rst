@@ -359,3 +359,63 @@ reports' own lines, the diagnosis and the fix.
      - --
      - FLAT_TIMING PASS both
      - ``release_1.0.rst``
+   * - 2026-12-26, ``0c6a29e``, flow at ``d9bdc53`` less the last fixes, build ``lane_pos``
+     - partition
+     - clock tree: chains threaded by leaf in chain order, delay cells barred
+     - not read
+     - --
+     - --
+     - --
+     - --
+     - 1,004 hold buffers at the clock tree (stage judged)
+     - ``spmv_lane_hold.rst``
+   * - 2026-12-26, ``0c6a29e``, build ``lane_try``
+     - partition
+     - clock tree: chains threaded latest leaf first
+     - +9.0 (placement)
+     - 0
+     - +9.5 (placement)
+     - --
+     - --
+     - 904 hold buffers at the clock tree
+     - ``spmv_lane_hold.rst``
+   * - 2026-12-26, ``0c6a29e``, build ``lane_r2``
+     - partition
+     - sign-off: chains by leaf, delay cells free, margins 0 and 10 ps
+     - +9.1 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - --
+     - 0 router, deck pass
+     - SIGNOFF FAIL: clock-pin slew 66.9 ps at TT (5 pins), record; 507 hold buffers, 2,659.7 um2
+     - ``spmv_lane_hold.rst``
+   * - 2026-12-26, ``0c6a29e``, build ``lane_r3``
+     - partition
+     - sign-off: margins 18 and 9 ps, repeaters on the far leaf
+     - +35.1 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - --
+     - 0 router, deck pass
+     - SIGNOFF FAIL: port-register skew 62.5 ps at SS (5 registers), record; 488 hold buffers, 2,658.0 um2
+     - ``spmv_lane_hold.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``d9bdc53`` less the scan-out buffer at the port, build ``lane_r4``
+     - partition
+     - sign-off: far leaf buffer moved to its registers
+     - +40.3 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - --
+     - 0 router, deck pass
+     - every check passes but record (figures changed); 491 hold buffers, 17,623 cells, 2,657.7 um2, 58.5 mW (estimate)
+     - ``spmv_lane_hold.rst``
+   * - 2026-12-26, ``0c6a29e``, flow ``8740481``, build ``tile_r4`` on ``lane_r3``
+     - tile
+     - global route: chains threaded latest leaf first
+     - --
+     - --
+     - --
+     - 1,198 edges (M2 752, M6 446), GRT-0116
+     - --
+     - stopped at global route
+     - ``spmv_tile_clock2.rst``

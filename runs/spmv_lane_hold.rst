@@ -1,8 +1,9 @@
 Partition hold padding, timing views and clock leaves
 =====================================================
 
-Release 1.0's partition carries 2,155 hold buffers in 19,573 cells
-(``spmv_lane_route.rst``). These runs remove the causes, at the same outline,
+Release 1.0's partition carries 2,442 hold buffers in 19,573 cells: the clock
+tree stage inserted 2,155, the figure that ``spmv_lane_route.rst`` gives, and
+global routing 287 more. These runs remove the causes, at the same outline,
 pins and RTL (``0c6a29e``), each built from synthesis to the timing views
 (``make lane-synth`` to ``lane-abstract``) and judged at the clock tree and by
 sign-off. They were built in folders of their own (``build/lane_r2`` and so on)
@@ -106,29 +107,108 @@ and clock-pin slew passed, but the repeaters brought the five flags late::
 
 ``lane_r4`` moves such a leaf buffer to its registers instead
 (``clock_leaves_move_far``), so the long wire is on its input, driven from the
-tree above. Two leaf buffers moved, by 35.4 and 76.5 um.
+tree above. Two leaf buffers moved, by 35.4 and 76.5 um. Sign-off passed every
+check but ``record``, whose figures changed (setup +40.3 ps at SS, hold +9.0 ps
+at FF, 17,623 cells, 2,657.7 um2, 58.5 mW). This run was built at 6 threads,
+beside the tile's run.
+
+``lane_r5`` adds the scan outputs' buffers placed at their ports
+(``spmv_lane_views.rst``) and is built at 8 threads, as ``make signoff`` builds.
+Sign-off again passed every check but ``record``, with setup +38.1 ps, but hold
+at FF came to +1.0 ps against the target of +5 ps::
+
+   Startpoint: u_queue.gen_entry[4].data[104]$_DFF_P_
+   Endpoint: u_replay.replay_group[6]$_DFF_P_
+     0.1739 ^ u_queue.gen_entry[4].data[104]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     0.2195 v u_replay.replay_group[6]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+     0.2192 ^ u_replay.replay_group[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     0.0010   slack (MET)
+
+This is a chain's last shift path. Each chain keeps its last flop, so the leaves
+run from the latest to the earliest and the chain then steps up to the last
+flop's leaf, here 45 ps later. Hold repair met it on the global-route estimate
+with 9 ps, and the extracted clock wires took 8 ps of it. Such a step, one for
+each chain, is where the issue's lock-up element belongs: a latch on the
+launching leaf's clock, which gives the path half a cycle.
 
 .. list-table:: Hold buffers of the routed partition by class (``flow/spmv_lane/hold_report.tcl``)
    :header-rows: 1
 
    * - Class
+     - release 1.0
      - ``lane_r2``
      - ``lane_r3``
+     - ``lane_r4``
+     - ``lane_r5``
    * - scan shift
+     - 1,493
      - 103
      - 95
+     - 93
+     - 154
    * - partition inputs
+     - 136
      - 115
      - 103
+     - 108
+     - 113
    * - partition outputs
      - 0
      - 0
+     - 0
+     - 0
+     - 0
    * - SRAM inputs
+     - 296
      - 69
      - 68
+     - 68
+     - 75
    * - register to register
+     - 517
      - 220
      - 222
+     - 222
+     - 257
    * - all
+     - 2,442
      - 507
      - 488
+     - 491
+     - 599
+
+Release 1.0's column comes from its partition rebuilt from ``d93d25e`` at
+8 threads, which gave the release's 19,573 cells and 2,787.6 um2 of cell area.
+``lane_r4`` holds 419 HB4xp67 delay cells and 72 BUFx2.
+
+.. list-table:: Release 1.0 against ``lane_r4`` and ``lane_r5`` (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0
+     - ``lane_r4``
+     - ``lane_r5``
+   * - cells
+     - 19,573
+     - 17,623
+     - 17,745
+   * - cell area
+     - 2,787.6 um2
+     - 2,657.7 um2
+     - 2,670.3 um2
+   * - power (estimate)
+     - 58.7 mW
+     - 58.5 mW
+     - 58.5 mW
+   * - setup at SS
+     - +17.8 ps
+     - +40.3 ps
+     - +38.1 ps
+   * - hold at FF
+     - +6.3 ps
+     - +9.0 ps
+     - +1.0 ps
+   * - wire length
+     - 112,770 um
+     - 118,620 um
+     - 118,220 um

@@ -305,7 +305,8 @@ proc scan_link {flops head chain} {
   return $previous
 }
 
-# the scan flops whose SI a net reaches, directly or through buffers
+# the scan flops whose SI a net reaches, directly or through buffers and delay
+# cells
 proc scan_next_flops {net} {
   set found {}
   set nets [list $net]
@@ -317,7 +318,7 @@ proc scan_next_flops {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[string match BUF* $master]} {
+      } elseif {[regexp {^(BUF|HB)} $master]} {
         dict set ::scan_path_buffers [$inst getName] 1
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
@@ -382,28 +383,74 @@ proc scan_sweep_buffers {} {
   return $removed
 }
 
+# the input pin that the chain's last flop drives on the way to a scan output
+# port, found by walking back from the port through buffers
+proc scan_tail_pin {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set pin ""
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "scan_tail_pin: nothing drives [$net getName] on the way to $port_name"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {$pin eq ""} {
+        error "scan_tail_pin: $port_name has no buffer after its chain"
+      }
+      return $pin
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      error "scan_tail_pin: [$inst getName] ($master) lies between $port_name and its chain"
+    }
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+  }
+}
+
 # Once the tree is built, each chain is threaded again so that the flops of one
-# clock leaf follow each other. With order latency the leaves follow each other
-# from the latest early clock arrival to the earliest, so a shift path launches
-# from a leaf at least as late as the one that captures it and needs no hold
-# delay. With order course a leaf takes the mean place of its flops in the
-# chain, which keeps the chain's course and its wires short where it runs
-# through narrow channels. The first and the last flop of every chain keep
-# their places and their connections to the ports.
-proc scan_relink_by_leaf {heads report_file {order latency}} {
+# clock leaf follow each other.
+#
+# With order latency the leaves follow each other from the latest early clock
+# arrival to the earliest, so every shift path launches from a leaf at least as
+# late as the one that captures it and needs no hold delay. The chain's ends
+# move too: its scan input then feeds the first flop of the latest leaf, and the
+# last flop of the earliest leaf drives the pin found by scan_tail_pin for the
+# scan output in outputs (one for each head). A chain that kept its last flop
+# stepped up to that flop's leaf, 45 ps later at FF.
+#
+# With order course a leaf takes the mean place of its flops in the chain, which
+# keeps the chain's course and its wires short where it runs through narrow
+# channels, and the first and the last flop keep their places and connections.
+proc scan_relink_by_leaf {heads report_file {order latency} {outputs {}}} {
+  if {$order eq "latency" && [llength $outputs] != [llength $heads]} {
+    error "scan_relink_by_leaf: order latency needs a scan output for each chain"
+  }
   set report [open $report_file w]
   puts $report "chain length leaves crossings_before crossings_after"
   set total_before 0
   set total_after 0
   set chain 0
-  set orders {}
+  set sequences {}
+  set tails {}
   set ::scan_path_buffers {}
   foreach head $heads {
     set flops [scan_trace $head]
     if {[llength $flops] < 3} {
       error "scan_relink_by_leaf: the chain from [$head getName] holds [llength $flops] flops"
     }
-    set middle [lrange $flops 1 end-1]
+    if {$order eq "latency"} {
+      set middle $flops
+      lappend tails [scan_tail_pin [lindex $outputs $chain]]
+    } else {
+      set middle [lrange $flops 1 end-1]
+    }
     set keys {}
     set index 0
     foreach flop $middle {
@@ -427,27 +474,41 @@ proc scan_relink_by_leaf {heads report_file {order latency}} {
       lappend keyed [list [dict get $ranks $leaf] $leaf $index $flop]
       incr index
     }
-    set sorted [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
-    set order [concat [list [lindex $flops 0]] [lmap entry $sorted {lindex $entry 3}] [list [lindex $flops end]]]
-    lappend orders $order
+    set sorted [lmap entry [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] {lindex $entry 3}]
+    if {$order eq "latency"} {
+      set sequence $sorted
+    } else {
+      set sequence [concat [list [lindex $flops 0]] $sorted [list [lindex $flops end]]]
+    }
+    lappend sequences [list $head $sequence]
     set before [scan_crossings $flops]
-    set after [scan_crossings $order]
+    set after [scan_crossings $sequence]
     incr total_before $before
     incr total_after $after
     puts $report [format "%d %d %d %d %d" $chain [llength $flops] [dict size $ranks] $before $after]
     incr chain
   }
 
-  # every SI but the first flop's is connected again, in the new order
-  foreach order $orders {
-    foreach flop [lrange $order 1 end] {
+  # every SI that moves is connected again, in the new order
+  foreach entry $sequences {
+    lassign $entry head sequence
+    set start [expr {$order eq "latency" ? 0 : 1}]
+    foreach flop [lrange $sequence $start end] {
       [$flop findITerm SI] disconnect
     }
   }
+  foreach tail $tails {
+    $tail disconnect
+  }
   set chain 0
-  foreach order $orders {
-    set first [lindex $order 0]
-    scan_link [lrange $order 1 end] [[$first findITerm QN] getNet] "${chain}_leaf"
+  foreach entry $sequences {
+    lassign $entry head sequence
+    if {$order eq "latency"} {
+      set last [scan_link $sequence $head "${chain}_leaf"]
+      [lindex $tails $chain] connect $last
+    } else {
+      scan_link [lrange $sequence 1 end] [[[lindex $sequence 0] findITerm QN] getNet] "${chain}_leaf"
+    }
     incr chain
   }
   set removed [scan_sweep_buffers]

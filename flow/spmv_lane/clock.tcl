@@ -23,10 +23,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set heads {}
+set outputs {}
 for {set chain 0} {$chain < $lane::scan_chains} {incr chain} {
   lappend heads [[$block findBTerm "$lane::scan_in\[$chain\]"] getNet]
+  lappend outputs "$lane::scan_out\[$chain\]"
 }
-scan_relink_by_leaf $heads $::env(REPORTS_DIR)/scan_leaves.txt
+scan_relink_by_leaf $heads $::env(REPORTS_DIR)/scan_leaves.txt latency $outputs
 
 # the scan inputs, stitched after the flow buffered the ports
 port_buffers_add $lane::port_buffer
