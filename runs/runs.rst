@@ -419,3 +419,13 @@ reports' own lines, the diagnosis and the fix.
      - --
      - stopped at global route
      - ``spmv_tile_clock2.rst``
+   * - 2026-12-27, ``0c6a29e``, flow ``224ac48``, build ``tile_r4b`` on ``lane_r3``
+     - tile
+     - global route: chains in course order
+     - -222.7 before repair, met by repair
+     - --
+     - --
+     - 0
+     - --
+     - stopped at detailed placement after the repair (DPL-0033, two spine repeaters upsized); 1,036 hold buffers at the clock stage
+     - ``spmv_tile_clock2.rst``

@@ -53,3 +53,32 @@ channels, and global routing stopped::
 
 At the tile a leaf now takes the mean place of its flip-flops in the chain, so
 the chains keep their course (``tile_r4b``, from the same placed tile).
+
+``tile_r4b``
+------------
+
+With the chains in course order (699 leaf crossings, against 2,802 stitched by
+location), global routing finished without overflow::
+
+   Total          3736438        587751           15.73%             0 /  0 /  0
+
+The clock stage's hold repair inserted 1,036 hold buffers (release 1.0's tile
+carries 3,457 in all), and the clock report read as in ``tile_r4`` but for the
+two counters that the second try moved: one port register over 44.4 ps at each
+corner, ``u_registers.u_replays.high[6]``, 101.8 ps late at SS and 65.4 ps at
+FF, with no leaf within 60 um that is nearer the mean. Clock-pin slew at most
+55.7 ps at SS on placement parasitics.
+
+Setup repair at global route started from -222.7 ps at SS (896 endpoints, the
+worst in the packer's entries and on the band-to-spine paths of
+``u_spine2``) and met it, but it upsized two spine repeaters, which stand FIRM
+in slots sized for a BUFx6f, and the flow's detailed placement then stopped::
+
+   spine_repeater_u_lane3_grp_data_34_ (BUFx12f_ASAP7_75t_L) overlaps spine_repeater_u_lane3_grp_data_33_ (BUFx6f_ASAP7_75t_R)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The spine repeaters are now barred from repair at the clock stage and at global
+route (``set_dont_touch``); the last ECO round still gives a slow spine driver
+its lower-threshold twin, which keeps its footprint. The run was not repeated in
+this round of work, so the tile's routed figures, its sign-off, the view check
+in the tile and flat timing on these views are still to come.

@@ -110,5 +110,6 @@ set ::clock_tree_built 1
 source $::env(TILE_SDC)
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells $::tile::hold_cells]
+set_dont_touch [get_cells spine_repeater_*]
 repair_timing_helper
 detailed_placement

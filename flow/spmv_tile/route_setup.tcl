@@ -5,3 +5,8 @@ set_global_routing_layer_adjustment M2 0.5
 
 # Clock nets route on M4 to M7, as the tree was built on M5's resistance.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The spine repeaters stand FIRM in slots sized for a BUFx6f, between the spine
+# registers. Setup repair at global route upsized two of them to BUFx12f, which
+# then overlapped their neighbours and stopped detailed placement (DPL-0033).
+set_dont_touch [get_cells spine_repeater_*]
