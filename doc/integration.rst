@@ -359,11 +359,13 @@ The partition's timing views carry its own OCV. Each input's setup and hold
 margins are timed with the derates, at an input slew of 8 ps at FF, 12 ps at TT
 and 17 ps at SS, and each output has two clock-to-output arcs, early and late,
 told apart by ``sdf_cond`` (``"early"`` and ``"late"``), each timed with the
-derates at a 2 fF load outside. A tool that times a level above on these views
-must therefore apply no derate of its own to the ``spmv_lane`` cell, as the
-tile's constraints do with ``set_timing_derate -early 1.0`` and ``-late 1.0``
-on it, and must take the early arc for minimum paths and the late one for
-maximum paths, as OpenSTA does. ``write_timing_model`` alone writes plain arcs,
+derates at a 2 fF load outside and written divided by the 5% OCV that a level
+above applies to every cell (0.95 early, 1.05 late), so that the derate gives
+the timed figure back. A tool that times a level above on these views must
+therefore apply exactly the specification's 5% to the ``spmv_lane`` cell, as
+the tile's constraints do to every cell, and none to its checks, and must take
+the smaller of the two arcs for minimum paths and the larger for maximum paths,
+as OpenSTA does. ``write_timing_model`` alone writes plain arcs,
 and a top that derated them read 15 ps more hold slack than the netlist on the
 partition's outputs at FF, and 9 to 10 ps into it (``runs/spmv_lane_views.rst``).
 ``scripts/view_check.sh`` times every partition pin of the tile on the views and

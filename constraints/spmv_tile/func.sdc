@@ -20,11 +20,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# The partition's timing views carry their own OCV, as early and late arcs, so
-# the derates above leave them out. Timed flat, no library cell matches.
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells -quiet */spmv_lane]
-set_timing_derate -late 1.0 -cell_delay [get_lib_cells -quiet */spmv_lane]
-
 # functional mode: scan enable off, clock gates under their enables
 set_case_analysis 0 [get_ports scan_en]
 # functional mode: test mode off, reset synchronizers cleared by their resets

@@ -43,12 +43,12 @@ close $out
 puts [exec cat $::env(REPORTS_DIR)/abstract_latency_$corner.txt]
 
 # The view's arcs with the OCV. write_timing_model sets the derates aside, and
-# the top applies its own to a view's delay arcs but not to its checks, nor to
-# the slews that the derates shorten inside the partition. At FF the view's
-# outputs read 15 ps later than the netlist in place and its inputs' hold
-# margins 9 ps short. So the checks are timed again here with the derates, each
-# output gets an early and a late clock-to-output arc, and the top's
-# constraints exempt the view from their derates.
+# a top applies its own to a view's delay arcs but not to its checks, nor to
+# the slews that the derates shorten inside the partition: the early side of a
+# path came to 0.90 of its plain delay, not 0.95. At FF the view's outputs read
+# 15 ps late and its inputs' hold margins 9 to 10 ps short. So the checks are
+# timed again here with the derates, and each output gets an early and a late
+# clock-to-output arc timed with them, divided by the top's derate.
 proc view_arrival {port side edge} {
   set path [lindex [find_timing_paths -${edge}_to $port -path_delay $side] 0]
   if {$path eq ""} {
@@ -63,8 +63,9 @@ set_load $lane::view_output_load $outputs
 foreach port $outputs {
   puts $figures [format "load %s %.5f" [get_full_name $port] $lane::view_output_load]
   foreach {side label} {max late min early} {
+    set derate [dict get $lane::view_top_derate $label]
     puts $figures [format "output %s %s %.5f %.5f" [get_full_name $port] $label \
-      [view_arrival $port $side rise] [view_arrival $port $side fall]]
+      [expr {[view_arrival $port $side rise] / $derate}] [expr {[view_arrival $port $side fall] / $derate}]]
   }
 }
 

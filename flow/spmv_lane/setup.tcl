@@ -52,6 +52,11 @@ namespace eval lane {
   # the figures timed with the OCV, as the interface constraints load them
   variable view_output_load 2.0
 
+  # The specification's 5% OCV, which a top applies to every cell's delay arcs,
+  # the views' own included. Each clock-to-output figure is written divided by
+  # it, so that the top's derate gives the figure back.
+  variable view_top_derate {early 0.95 late 1.05}
+
   # scan
   variable scan_chains 8
   variable scan_clock core_clk

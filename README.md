@@ -101,6 +101,37 @@ Figures that rest on the typical-only SRAM views are estimates.
   kept every stage and gave SIGNOFF PASS for all four configurations, with the
   own checks passing.
 
+### Since release 1.0
+
+The flow has changed since release 1.0 to recover the hold padding at its causes,
+and release 1.1 is not built yet. The RTL, the benches and the locked limits are
+unchanged. Release 1.0 stays buildable from `da520c1`; the figures in the table
+above are release 1.0's.
+
+- Partition (`runs/spmv_lane_hold.rst`): scan chains threaded again by clock leaf
+  once the tree is built, the kit's delay cells free for hold repair, setup and
+  hold repaired to the partition's targets, and a leaf buffer moved to registers
+  that it stood far from. Build `lane_r4` passed every sign-off check but
+  `record` (its figures changed): 491 hold buffers against release 1.0's 2,442
+  (2,155 inserted at the clock tree and 287 at global route), 17,623 cells against
+  19,573, cell area 2,657.7 against 2,787.6 um2, setup +40.3 ps at SS and hold
+  +9.0 ps at FF. `lane_r5` missed the +5 ps hold target (+1.0 ps) on a chain's
+  step into its fixed last flop; chains now move their ends too (`lane_r6`).
+- Timing views (`runs/spmv_lane_views.rst`): `write_timing_model` wrote plain
+  arcs, and the tile derated them, which left the view 15 ps kind on outputs
+  and 9 to 10 ps into the partition at FF. The views now carry the OCV: check
+  margins timed with the derates, and early and late clock-to-output arcs
+  written so that the tile's 5% derate gives the derated figures back. `scripts/view_check.sh` (own check `own-views`) compares
+  view and netlist on every partition pin in the tile at SS and FF; it has not
+  yet run on a routed tile.
+- Tile (`runs/spmv_tile_clock2.rst`): the clock stage bounds leaf input slew,
+  leads the fabric input registers, and repairs clock-pin slew and port-register
+  skew, so the closure ECO is one timing round (the clock round is removed). The
+  chains follow their leaves in course order. The last tile run stopped at
+  global route on two upsized spine repeaters, now barred from repair.
+- `make handoff` writes SDC that stands alone for each level, mode and corner
+  (doc/integration.rst, Hand-off).
+
 ### Open
 
 - `signoff/pending` is empty: no check of either level fails.
