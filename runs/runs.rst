@@ -429,3 +429,23 @@ reports' own lines, the diagnosis and the fix.
      - --
      - stopped at detailed placement after the repair (DPL-0033, two spine repeaters upsized); 1,036 hold buffers at the clock stage
      - ``spmv_tile_clock2.rst``
+   * - 2026-12-27, ``0c6a29e``, flow ``faeb567``, build ``lane_r5`` (chains 1 to 7 in course order)
+     - partition
+     - sign-off: scan outputs' buffers at their ports
+     - +38.1 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - --
+     - 0 router, deck pass
+     - every check passes but record; hold target +5 ps missed on a chain's step into its last flop; 599 hold buffers
+     - ``spmv_lane_hold.rst``
+   * - 2026-12-27, ``0c6a29e``, flow ``6d78eae``, build ``lane_r6``
+     - partition
+     - sign-off: chains latest leaf first from end to end
+     - +37.3 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - --
+     - 0 router, deck pass
+     - every check passes but record; hold target missed by 1.7 ps on a register path; 527 hold buffers, 17,675 cells, 2,663.8 um2, 58.6 mW (estimate)
+     - ``spmv_lane_hold.rst``

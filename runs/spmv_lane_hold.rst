@@ -131,6 +131,16 @@ with 9 ps, and the extracted clock wires took 8 ps of it. Such a step, one for
 each chain, is where the issue's lock-up element belongs: a latch on the
 launching leaf's clock, which gives the path half a cycle.
 
+``lane_r6`` threads each chain latest leaf first from end to end, so its scan
+input feeds the latest leaf and its last flop lies in the earliest: 475 leaf
+crossings, none uphill. Sign-off again passed every check but ``record``, with
+setup +37.3 ps and hold +3.3 ps at FF, now on a functional path whose capture
+clock is 53 ps later than its launch (``u_sum.tag_delay[2][11]`` to
+``u_sum.stage_tag[11]``). The flow met it with its 9 ps margin on the
+global-route estimate, and extraction took 5.7 ps of it, as it took 8 ps in
+``lane_r5``. The hold margin is therefore 13 ps, the 5 ps target and the largest
+step seen (``lane_r7``).
+
 .. list-table:: Hold buffers of the routed partition by class (``flow/spmv_lane/hold_report.tcl``)
    :header-rows: 1
 
@@ -140,19 +150,23 @@ launching leaf's clock, which gives the path half a cycle.
      - ``lane_r3``
      - ``lane_r4``
      - ``lane_r5``
+     - ``lane_r6``
    * - scan shift
      - 1,493
      - 103
      - 95
      - 93
      - 154
+     - 87
    * - partition inputs
      - 136
      - 115
      - 103
      - 108
      - 113
+     - 108
    * - partition outputs
+     - 0
      - 0
      - 0
      - 0
@@ -164,51 +178,61 @@ launching leaf's clock, which gives the path half a cycle.
      - 68
      - 68
      - 75
+     - 73
    * - register to register
      - 517
      - 220
      - 222
      - 222
      - 257
+     - 259
    * - all
      - 2,442
      - 507
      - 488
      - 491
      - 599
+     - 527
 
 Release 1.0's column comes from its partition rebuilt from ``d93d25e`` at
 8 threads, which gave the release's 19,573 cells and 2,787.6 um2 of cell area.
 ``lane_r4`` holds 419 HB4xp67 delay cells and 72 BUFx2.
 
-.. list-table:: Release 1.0 against ``lane_r4`` and ``lane_r5`` (sign-off figures)
+.. list-table:: Release 1.0 against ``lane_r4``, ``lane_r5`` and ``lane_r6`` (sign-off figures)
    :header-rows: 1
 
    * - Figure
      - release 1.0
      - ``lane_r4``
      - ``lane_r5``
+     - ``lane_r6``
    * - cells
      - 19,573
      - 17,623
      - 17,745
+     - 17,675
    * - cell area
      - 2,787.6 um2
      - 2,657.7 um2
      - 2,670.3 um2
+     - 2,663.8 um2
    * - power (estimate)
      - 58.7 mW
      - 58.5 mW
      - 58.5 mW
+     - 58.6 mW
    * - setup at SS
      - +17.8 ps
      - +40.3 ps
      - +38.1 ps
+     - +37.3 ps
    * - hold at FF
      - +6.3 ps
      - +9.0 ps
      - +1.0 ps
+     - +3.3 ps
    * - wire length
      - 112,770 um
      - 118,620 um
      - 118,220 um
+     - 118,720 um

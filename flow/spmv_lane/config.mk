@@ -63,10 +63,11 @@ export POST_CTS_TCL = $(LANE_DIR)/clock.tcl
 
 # Setup and hold are repaired with the partition's slack targets at SS and FF
 # (15 and 5 ps) and what the step from global-route to extracted parasitics
-# took: 4 ps of hold in release 1.0, and setup that sign-off read equal to the
-# flow's final report.
+# took: up to 8 ps of hold (4 ps in release 1.0, 6 to 8 ps once the chains
+# followed the clock leaves), and setup that sign-off read equal to the flow's
+# final report.
 export SETUP_SLACK_MARGIN = 18
-export HOLD_SLACK_MARGIN = 9
+export HOLD_SLACK_MARGIN = 13
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_DIR)/route_setup.tcl
