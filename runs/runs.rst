@@ -449,3 +449,13 @@ reports' own lines, the diagnosis and the fix.
      - 0 router, deck pass
      - every check passes but record; hold target missed by 1.7 ps on a register path; 527 hold buffers, 17,675 cells, 2,663.8 um2, 58.6 mW (estimate)
      - ``spmv_lane_hold.rst``
+   * - 2026-12-27, ``0c6a29e``, flow ``3c8d99f``, build ``lane_r7``
+     - partition
+     - sign-off: hold margin 13 ps
+     - +35.9 (flow's final report)
+     - 0
+     - +3.0 (flow's final report)
+     - --
+     - --
+     - SIGNOFF FAIL: clock-pin slew 64.5 ps at TT (3 pins of the residue check's leaf), record
+     - ``spmv_lane_hold.rst``

@@ -141,6 +141,21 @@ global-route estimate, and extraction took 5.7 ps of it, as it took 8 ps in
 ``lane_r5``. The hold margin is therefore 13 ps, the 5 ps target and the largest
 step seen (``lane_r7``).
 
+``lane_r7`` did not bear that out. The flow's final report read hold +3.0 ps at
+FF, and sign-off failed clock-pin slew on the same residue-check leaf as
+``lane_r2``, now with its buffer moved::
+
+   fail slew/func/TT: 64.549 ps (at most 60), u_sum.check_end[1]$_DFF_P_/CLK; 3 of 2674 pins over
+
+Both misses point at the clock wires: the tree is built and judged on M5's
+resistance, as the plan sets, but the partition's router may take clock nets on
+M2 and M3, where the leaf wires are slower and the leaves' arrivals move by more
+than the hold margin on paths whose clocks are 50 ps apart. The tile routes its
+clock nets on M4 to M7 for that reason; the partition does not yet. That is the
+next change, judged at the clock tree and after routing, before the margin is
+raised again. Until then the hold target stands in ``signoff/pending`` with the
+best figure, +9.0 ps of ``lane_r4``.
+
 .. list-table:: Hold buffers of the routed partition by class (``flow/spmv_lane/hold_report.tcl``)
    :header-rows: 1
 

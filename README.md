@@ -20,8 +20,8 @@ checks), the partition's late-change ECO (`spmv_lane_eco`, 29 checks) and the
 tile on the ECO partition (`spmv_tile_eco`, 30 checks), and the own checks pass,
 flat timing across both levels among them (`runs/release_1.0.rst`). Every level
 was built in that checkout at `4310fad`, whose build inputs are the same by
-content key. `signoff/pending` is empty; what is still open or estimated is
-listed under Status, Open.
+content key. The flow has changed since, towards release 1.1, and this commit
+is not signed off as a whole: see Status, Since release 1.0, and Open.
 
 ## Targets
 
@@ -115,8 +115,12 @@ above are release 1.0's.
   `record` (its figures changed): 491 hold buffers against release 1.0's 2,442
   (2,155 inserted at the clock tree and 287 at global route), 17,623 cells against
   19,573, cell area 2,657.7 against 2,787.6 um2, setup +40.3 ps at SS and hold
-  +9.0 ps at FF. `lane_r5` missed the +5 ps hold target (+1.0 ps) on a chain's
-  step into its fixed last flop; chains now move their ends too (`lane_r6`).
+  +9.0 ps at FF. The flow as committed since then has not met release 1.1's
+  +5 ps hold target at FF: `lane_r6` passed every check but `record` with hold
+  +3.3 ps, and `lane_r7` (hold margin 13 ps) read +3.0 ps and failed clock-pin
+  slew on one leaf (64.5 ps at TT). Both point at the partition's clock nets,
+  which are not yet routed on the layers that the tree is built for; the three
+  items stand in `signoff/pending`.
 - Timing views (`runs/spmv_lane_views.rst`): `write_timing_model` wrote plain
   arcs, and the tile derated them, which left the view 15 ps kind on outputs
   and 9 to 10 ps into the partition at FF. The views now carry the OCV: check
@@ -134,7 +138,14 @@ above are release 1.0's.
 
 ### Open
 
-- `signoff/pending` is empty: no check of either level fails.
+- `signoff/pending` lists the partition's `record` (its figures changed with
+  the flow), its clock-pin slew on one leaf in the last build, and release 1.1's
+  partition hold target. The tile, the partition ECO and the tile on it were not
+  rebuilt with this flow, so their sign-off at this commit is not known, and
+  their rows in `runs/signoff.csv` are release 1.0's.
+- The view check (`own-views`) and flat timing have not run on a tile built on
+  the new views, and no ECO round has run with this flow, so the cause of the
+  router's DRT-1231 stops in the ECO rounds is still unknown.
 - The kit's SRAM views have no layout (the GDS holds the 48 macros as empty
   cells) and a typical corner only, so every path through a macro, the power and
   the IR drop are estimates.
