@@ -82,3 +82,7 @@ route (``set_dont_touch``); the last ECO round still gives a slow spine driver
 its lower-threshold twin, which keeps its footprint. The run was not repeated in
 this round of work, so the tile's routed figures, its sign-off, the view check
 in the tile and flat timing on these views are still to come.
+
+``tile_r4c``, the same run with the spine repeaters barred from repair, passed
+global route without overflow and had not finished detailed routing when this
+record was written; its figures are not recorded.
