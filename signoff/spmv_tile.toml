@@ -125,13 +125,13 @@ reason = "request and acknowledge of the four-phase register port, each into a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_port.access_address", "u_csr_port.access_write", "u_csr_port.access_data"]
-reason = "held from before the request is raised until the acknowledge returns; the core side reads them only after its request synchronizer"
+reason = "taken on the edge that samples csr_req, one edge before the request is raised, and held until the request falls; the core side reads them only after its request synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.read_data"]
 to = ["u_csr_port.csr_rdata"]
-reason = "held from before the acknowledge is raised until the request falls; the register port side loads it only after its acknowledge synchronizer"
+reason = "taken on the edge that raises the acknowledge and held until the acknowledge falls; the register port side loads it only after its acknowledge synchronizer"
 
 # resets: asserted asynchronously, released through each domain's synchronizer;
 # test mode holds the clear off, so shift mode has no reset crossing

@@ -526,6 +526,19 @@ module spmv_tile_tb;
     end
   end
 
+  // a master reset with the tile drops its request at once, and its other pins
+  // may change with it: here they show a write of INJECT that nobody asked for
+  bit master_reset_pins = 1'b0;
+
+  always @(negedge mgmt_rst_n) begin
+    if (master_reset_pins) begin
+      csr_req = 1'b0;
+      csr_write = 1'b1;
+      csr_addr = ADDR_INJECT;
+      csr_wdata = 32'h0000_0f00;
+    end
+  end
+
   always @(negedge core_clk) begin
     if (out_force_low > 0 && core_rst_n && fab_in_ready === 1'b0) begin
       stall_low_run++;

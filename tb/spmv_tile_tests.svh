@@ -237,7 +237,7 @@
     for (int block = 0; block < 2; block++) begin
       start_block(QUAD_COUNT);
       for (int row = 0; row < ROW_COUNT; row++) begin
-        random_row(row, 16, 32, COLUMN_COUNT, block == 0, block == 1, PACK_BANKS);
+        random_row(row, 16, 32, COLUMN_COUNT, block == 0, block == 1, PACK_ORDER);
       end
     end
     flush_lanes();
@@ -969,11 +969,14 @@
     out_ready_percent = 80;
     start_block(128, 1'b1);
     background_traffic(700, 512);
-    for (int point = 0; point < 10; point++) begin
+    for (int point = 0; point < 26; point++) begin
       bit write;
       write = (point % 2 == 1);
       previous = inject_expected;
       word = inject_word(5 + pick(3), pick(16));
+      // from point 10 on the master's pins change as the reset falls, which is
+      // swept across the mgmt_clk cycle after the tile first samples csr_req
+      master_reset_pins = (point >= 10);
       fork
         begin
           csr_transfer(write, write ? ADDR_INJECT : ADDR_ID, word, value, aborted);
@@ -981,21 +984,25 @@
         begin
           // the cut moves along the handshake from round to round
           @(posedge csr_req);
-          mgmt_assert($realtime + MGMT_PERIOD * (0.5 * point + 1.1) + 0.1 * point);
+          if (point < 10) begin
+            mgmt_assert($realtime + MGMT_PERIOD * (0.5 * point + 1.1) + 0.1 * point);
+          end else begin
+            mgmt_assert($realtime + MGMT_PERIOD * (1.0 + 0.03 * (point - 10)));
+          end
         end
       join
       mgmt_release(mgmt_fall_time + MGMT_PERIOD * (4 + pick(3)) + 0.37);
+      master_reset_pins = 1'b0;
       csr_read(ADDR_ID, value);
       if (value !== {16'h5350, 8'h01, 8'(multipliers)}) begin
         fail($sformatf("first read after the mgmt reset returns %h", value));
       end
-      if (write) begin
-        csr_read(ADDR_INJECT, value);
-        if (value !== previous && value !== word) begin
-          fail($sformatf("INJECT after a cut write reads %h (written %h, previous %h)", value, word, previous));
-        end
-        inject_expected = value;
+      csr_read(ADDR_INJECT, value);
+      if (value !== previous && !(write && value === word)) begin
+        fail($sformatf("INJECT after the reset at point %0d reads %h (access %s, INJECT before it %h)", point, value,
+                       write ? $sformatf("write of %h", word) : "read of ID", previous));
       end
+      inject_expected = value;
     end
     finish_test("reset_mgmt");
   endtask

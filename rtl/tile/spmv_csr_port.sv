@@ -41,9 +41,12 @@ module spmv_csr_port (
     end
   end
 
-  // boundary registers, held while a request is out so the core side reads them stable
+  // Boundary registers, taken on the edge that samples csr_req and held until
+  // the request has ended. Taken one edge later, they could hold pins that a
+  // master changed as a management reset fell, and the core side would perform
+  // that access.
   always_ff @(posedge clk) begin
-    if (!request) begin
+    if (!request && !request_in) begin
       access_write <= csr_write;
       access_address <= csr_addr;
       access_data <= csr_wdata;
