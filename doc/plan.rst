@@ -85,7 +85,8 @@ raises the rate on rows of 16 to 32 random columns from 0.59 to 0.74 nonzeros pe
 multiplier a cycle over data beats, and from 0.54 to 0.66 over whole blocks with
 the 512-cycle x load, by Monte Carlo. The bank map ``column[2:0] XOR column[5:3]``
 keeps four consecutive columns on four banks, so an x-load word writes four banks
-at once, and spreads stencil columns that are 8, 16 or 256 apart.
+at once, and spreads stencil columns that are 8 or 16 apart. Columns 256 apart
+share a bank.
 
 A row's products enter the sum in the cycle they arrive, in any order, because the
 sum is exact. The predicted residue accumulates beside the sum, and K compares it
@@ -226,7 +227,7 @@ repeaters after the build. Such a branch is mostly wire, whose delay does not
 scale between corners as the buffers' does, and it brought the spine registers
 25 ps late at FF only. A register moved to a nearer leaf goes only to a leaf
 with fewer than 24 registers, since one leaf with 62 registers gave 100 ps of
-clock-pin slew at TT. Hold repair at both levels may use the kit's delay cells
+clock-pin slew at TT. Hold repair at the tile may use the kit's delay cells
 (HB1xp67 to HB4xp67), which the platform's list of unused cells otherwise bars.
 
 At the tile, before the tree is balanced, a tree net that feeds buffers and
@@ -241,9 +242,7 @@ partitions are joined, a leaf whose registers see more than 52 ps of slew at SS
 is cut into groups of 16, and a port register more than 30 ps off the mean moves
 to an ungated leaf within 40 um (then 60 um) that is 22 ps off it at most, or,
 when early, behind a BUFx6f of its own. These bounds leave room below the
-specification's 60 ps and 44.4 ps for routing. In the partition, a leaf buffer
-more than 30 um from its registers' centre moves there, as the tree builder
-left one 55 to 63 um from the residue check's end flags.
+specification's 60 ps and 44.4 ps for routing.
 
 ``flow/lib/tile_clock_report.tcl`` reads the port-register skew, the slew at the
 registers' clock pins and at the leaf buffers' inputs, and the buffers of the
@@ -465,16 +464,15 @@ The tile's own segments are 609 or 610 flip-flops long and the mgmt_clk chain 53
 so a core chain holds about 1,946 flip-flops with the partitions' 334 or 335 each.
 
 The chains are stitched by location after global placement, along a serpentine
-over bands of eight rows, and cut into runs of equal length. Once the clock tree
-is built, each chain keeps its flip-flops, its first and last flip-flop and its
-ports, and is threaded again (``scan_relink_by_leaf`` in ``flow/lib/scan.tcl``):
-the flip-flops of one clock leaf follow each other, and the leaves follow each
-other from the latest early clock arrival to the earliest. A shift path then
-crosses between leaves once for each leaf, and always from a leaf that is at
-least as late as the one that captures, so it needs no hold delay. Stitched by
-location alone, three shift paths in four crossed between leaves up to 42 ps
-apart at SS, and hold repair padded them. The threading costs about 5% more
-wire in the partition, since a leaf spans up to 25 um.
+over bands of eight rows, and cut into runs of equal length. At the tile, once
+the clock tree is built, each chain keeps its flip-flops, its first and last
+flip-flop and its ports, and is threaded again (``scan_relink_by_leaf`` in
+``flow/lib/scan.tcl``): the flip-flops of one clock leaf follow each other, and
+each leaf takes the mean place of its flip-flops in the chain, so the chain keeps
+its course through the spine channels. A shift path then crosses between leaves
+about once for each leaf, where hold repair would otherwise pad every path that
+crosses between two leaves apart in arrival. The partition's chains stay as
+stitched by location.
 The reset synchronizers' first two stages keep their asynchronous clear and are
 not scanned, and ``scan_mode`` holds that clear off in test.
 

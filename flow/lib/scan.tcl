@@ -181,13 +181,12 @@ proc scan_drive_port {port_name source buffer_master} {
     set buffer [odb::dbInst_create $block $master "[string map {[ _ ] {}} $port_name]_buffer"]
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $source
-    # The buffer stands at the port, so that the long wire from the chain's end
-    # is timed inside the block and the port's own net is short. A partition's
-    # timing view, whose output arc is read at the load outside, missed the
-    # wire's delay by up to 30 ps where the buffer stood at the last flop.
-    set box [[$block findBTerm $port_name] getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+      }
+    }
     set tie_inst [$tie getInst]
     odb::dbInst_destroy $tie_inst
     return
@@ -383,87 +382,29 @@ proc scan_sweep_buffers {} {
   return $removed
 }
 
-# the input pin that the chain's last flop drives on the way to a scan output
-# port, found by walking back from the port through buffers
-proc scan_tail_pin {port_name} {
-  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
-  set pin ""
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      error "scan_tail_pin: nothing drives [$net getName] on the way to $port_name"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      if {$pin eq ""} {
-        error "scan_tail_pin: $port_name has no buffer after its chain"
-      }
-      return $pin
-    }
-    if {![regexp {^(BUF|HB)} $master]} {
-      error "scan_tail_pin: [$inst getName] ($master) lies between $port_name and its chain"
-    }
-    set pin [$inst findITerm A]
-    set net [$pin getNet]
-  }
-}
-
 # Once the tree is built, each chain is threaded again so that the flops of one
-# clock leaf follow each other.
-#
-# With order latency the leaves follow each other from the latest early clock
-# arrival to the earliest, so every shift path launches from a leaf at least as
-# late as the one that captures it and needs no hold delay. The chain's ends
-# move too: its scan input then feeds the first flop of the latest leaf, and the
-# last flop of the earliest leaf drives the pin found by scan_tail_pin for the
-# scan output in outputs (one for each head). A chain that kept its last flop
-# stepped up to that flop's leaf, 45 ps later at FF.
-#
-# With order course a leaf takes the mean place of its flops in the chain, which
-# keeps the chain's course and its wires short where it runs through narrow
-# channels, and the first and the last flop keep their places and connections.
-proc scan_relink_by_leaf {heads report_file {order latency} {outputs {}}} {
-  if {$order eq "latency" && [llength $outputs] != [llength $heads]} {
-    error "scan_relink_by_leaf: order latency needs a scan output for each chain"
-  }
+# clock leaf follow each other. A leaf takes the mean place of its flops in the
+# chain, which keeps the chain's course and its wires short where it runs
+# through narrow channels, and the first and the last flop keep their places
+# and connections.
+proc scan_relink_by_leaf {heads report_file} {
   set report [open $report_file w]
   puts $report "chain length leaves crossings_before crossings_after"
   set total_before 0
   set total_after 0
   set chain 0
   set sequences {}
-  set tails {}
   set ::scan_path_buffers {}
   foreach head $heads {
     set flops [scan_trace $head]
     if {[llength $flops] < 3} {
       error "scan_relink_by_leaf: the chain from [$head getName] holds [llength $flops] flops"
     }
-    if {$order eq "latency"} {
-      set middle $flops
-      lappend tails [scan_tail_pin [lindex $outputs $chain]]
-    } else {
-      set middle [lrange $flops 1 end-1]
-    }
+    set middle [lrange $flops 1 end-1]
     set keys {}
     set index 0
     foreach flop $middle {
-      if {$order eq "latency"} {
-        set pin [get_pins -quiet "[$flop getName]/CLK"]
-        if {[llength $pin] != 1} {
-          error "scan_relink_by_leaf: no clock pin of [$flop getName] in the timing graph"
-        }
-        set key [expr {-[get_property $pin arrival_min_rise]}]
-      } else {
-        set key $index
-      }
-      dict lappend keys [[[$flop findITerm CLK] getNet] getName] $key
+      dict lappend keys [[[$flop findITerm CLK] getNet] getName] $index
       incr index
     }
     set ranks [dict map {leaf values} $keys {expr {[tcl::mathop::+ {*}$values] / double([llength $values])}}]
@@ -475,11 +416,7 @@ proc scan_relink_by_leaf {heads report_file {order latency} {outputs {}}} {
       incr index
     }
     set sorted [lmap entry [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] {lindex $entry 3}]
-    if {$order eq "latency"} {
-      set sequence $sorted
-    } else {
-      set sequence [concat [list [lindex $flops 0]] $sorted [list [lindex $flops end]]]
-    }
+    set sequence [concat [list [lindex $flops 0]] $sorted [list [lindex $flops end]]]
     lappend sequences [list $head $sequence]
     set before [scan_crossings $flops]
     set after [scan_crossings $sequence]
@@ -492,23 +429,14 @@ proc scan_relink_by_leaf {heads report_file {order latency} {outputs {}}} {
   # every SI that moves is connected again, in the new order
   foreach entry $sequences {
     lassign $entry head sequence
-    set start [expr {$order eq "latency" ? 0 : 1}]
-    foreach flop [lrange $sequence $start end] {
+    foreach flop [lrange $sequence 1 end] {
       [$flop findITerm SI] disconnect
     }
-  }
-  foreach tail $tails {
-    $tail disconnect
   }
   set chain 0
   foreach entry $sequences {
     lassign $entry head sequence
-    if {$order eq "latency"} {
-      set last [scan_link $sequence $head "${chain}_leaf"]
-      [lindex $tails $chain] connect $last
-    } else {
-      scan_link [lrange $sequence 1 end] [[[lindex $sequence 0] findITerm QN] getNet] "${chain}_leaf"
-    }
+    scan_link [lrange $sequence 1 end] [[[lindex $sequence 0] findITerm QN] getNet] "${chain}_leaf"
     incr chain
   }
   set removed [scan_sweep_buffers]

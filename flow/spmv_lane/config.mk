@@ -61,13 +61,9 @@ export LANE_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_DIR)/clock.tcl
 
-# Setup and hold are repaired with the partition's slack targets at SS and FF
-# (15 and 5 ps) and what the step from global-route to extracted parasitics
-# took: up to 8 ps of hold (4 ps in release 1.0, 6 to 8 ps once the chains
-# followed the clock leaves), and setup that sign-off read equal to the flow's
-# final report.
-export SETUP_SLACK_MARGIN = 18
-export HOLD_SLACK_MARGIN = 13
+# 6 ps of hold margin for flat timing, and 4 ps for the step from global-route
+# to extracted parasitics, which took 3 ps of hold in the first routed run
+export HOLD_SLACK_MARGIN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_DIR)/route_setup.tcl

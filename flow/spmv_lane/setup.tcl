@@ -35,14 +35,6 @@ namespace eval lane {
   variable m6_straps {0.288 0.096 5.4 0.513}
   variable macro_straps {0.12 0.072 2.7 1.0}
 
-  # The kit's delay cells, which the platform's list of unused cells bars,
-  # serve hold repair. An SRAM input needs about 60 ps of hold delay at FF,
-  # which took five buffers or one delay cell.
-  variable hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-
-  # a leaf buffer farther than this (um) from its registers' centre moves there
-  variable leaf_reach 30.0
-
   # Input slew (ps) at which the timing views' check margins are timed: the
   # median at the partition's input pins in the placed tile, 8 ps at FF and
   # 17 ps at SS, and midway between at TT.

@@ -101,7 +101,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend heads [[$last_lane findITerm "scan_out\[$chain\]"] getNet]
 }
 lappend heads [[[ord::get_db_block] findBTerm "scan_in\[8\]"] getNet]
-scan_relink_by_leaf $heads $::env(REPORTS_DIR)/scan_leaves.txt course
+scan_relink_by_leaf $heads $::env(REPORTS_DIR)/scan_leaves.txt
 
 # Port budgets count from the registers' mean clock arrival, which exists only
 # once the tree is built, so the constraints are read again before the repair.
