@@ -81,7 +81,9 @@ the core reset is asserted, and that the core side has not yet performed, is hel
 and performed once the core reset has ended, so a read returns the value after
 reset and a write takes effect after reset. If the core side has already performed
 it, the access completes as it was made: a read returns the value from before the
-reset, and a write is cleared by the reset. That window runs from the core side's
+reset, and a write is cleared by the reset. The core side performs an access at
+most two mgmt_clk cycles and four core_clk cycles after ``csr_req`` rises, once the
+previous handshake has ended and outside a core reset. That window runs from the core side's
 access until ``csr_ack`` rises, about three mgmt_clk cycles, because the
 acknowledge needs two mgmt_clk cycles to cross.
 
@@ -265,6 +267,7 @@ them is undefined, and the reference model rejects such a stream.
 7. A row index is not reused for a new matrix before the last-block result of the
    same index has been returned, unless the two share the lane, which rule 1
    ensures.
+8. Lane groups 1 to 3 of a data beat never have kind 01.
 
 Residues
 --------
@@ -306,7 +309,10 @@ Result link
 
 Every finished row leaves exactly once, in one slot. A beat holds one to four rows
 in slots 0 upward, and the slots above the last row have the valid bit 0. The
-order of rows on the link is free between lanes. The status bits are the OR over
+order of rows on the link is free between lanes. It is free within a lane too: a
+single-block row, which does not read the accumulator, can leave ahead of an
+earlier last-block row of its lane. The results of one row index leave in stream
+order. The status bits are the OR over
 the row's blocks. A row whose final check fails still leaves, with the
 accumulator-error bit set.
 
@@ -321,6 +327,10 @@ The port is a four-phase request/acknowledge handshake on ``mgmt_clk``.
    read, ``csr_rdata`` is valid while ``csr_ack`` is 1.
 3. The master lowers ``csr_req``, and the tile then lowers ``csr_ack``.
 4. The master raises the next request only after ``csr_ack`` is 0.
+
+While ``mgmt_rst_n`` is low the master may lower ``csr_req`` and change its other
+pins at any time. The access in progress is then performed as it was made, or not
+at all.
 
 The request crosses to ``core_clk`` through a synchronizer and the acknowledge
 crosses back through another. The read data is held on ``core_clk`` while the
@@ -347,11 +357,13 @@ acknowledge is high, so it is stable when ``mgmt_clk`` captures it.
      - INJECT
      - read, write
      - ``[2:0]`` target (0 to 3: lane, 4: accumulator), ``[11:8]`` attempts.
-       A write arms the target. Reads return the last value written.
+       A write arms the target. Reads return the last value written. A later
+       access sees the write, so STATUS shows the target pending until its
+       count is spent.
    * - 0x03
      - COUNTER_CLEAR
      - write
-     - A write of any value clears every counter.
+     - A write of any value clears every counter. Reads 0.
    * - 0x04
      - ROWS
      - read
@@ -378,7 +390,10 @@ acknowledge is high, so it is stable when ``mgmt_clk`` captures it.
      - x-load words broadcast to the partitions
 
 Other addresses read 0 and ignore writes, as do writes to read-only registers.
-Unused bits read 0. Counters are 32 bits wide and wrap. A counter clear and a
+Unused bits read 0. Counters are 32 bits wide and wrap. ROWS, ACC_ERRORS and
+UNCORRECTABLE count a result beat at most four core_clk cycles after its
+transfer. XLOADS counts an x-load word when it is sent to the partitions, which
+can wait for lane credits. A counter clear and a
 counted event in the same core_clk cycle leave the counter at 0.
 
 Residue-error injection
@@ -573,9 +588,11 @@ reserves the result credit when a row starts, so the pipeline never stalls behin
 its result register. At the tile, under the same conditions and with
 ``fab_out_ready`` held at 1, a single-block row's result beat is offered at most 19
 cycles after its row-end beat is accepted, and a last-block row's, which reads and
-adds its accumulator word, at most 21 cycles after. Over whole column
-blocks including their x loads, on rows of 16 to 32 random nonzeros, the tile
-sustains at least 0.5 nonzeros per cycle for each multiplier. Figures that rest on
+adds its accumulator word, at most 21 cycles after. Over whole column blocks
+including their x loads, with all 2,048 rows in each block, on rows of 16 to 32
+nonzeros in distinct columns spread uniformly over the block and grouped as
+drawn, without regard to banks, the tile sustains at least 0.5 nonzeros per cycle
+for each multiplier. Figures that rest on
 the SRAM views are estimates, because those views have a typical corner only.
 
 Scan
