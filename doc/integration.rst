@@ -444,10 +444,11 @@ Performance
      - Specification
      - Measured
      - Record
-   * - Sustained rate, rows of 16 to 32 nonzeros
+   * - Sustained rate, rows of 16 to 32 nonzeros, groups formed as drawn
      - 0.5 nonzeros per multiplier and cycle
-     - 0.785 (12.56 a cycle on 16 multipliers), estimate
-     - ``runs/spmv_lane_signoff.txt``
+     - 0.630 (10.09 a cycle on 16 multipliers; 0.622 and 0.628 on two more
+       seeds), estimate
+     - ``runs/spmv_tile_rate.rst``
    * - Row latency at the tile, row-end beat to result beat, single-block rows
      - at most 19 cycles
      - 18 cycles

@@ -1,6 +1,6 @@
 name,figure,value
 spmv_lane,bench_multipliers,16
-spmv_lane,bench_nonzeros_per_cycle,12.5614
+spmv_lane,bench_nonzeros_per_cycle,10.0861
 spmv_lane,bench_spread4_nonzeros_per_cycle,4.9476
 spmv_lane,bench_stencil_nonzeros_per_cycle,12.2409
 spmv_lane,bench_tile_latency_cycles,18
@@ -11,7 +11,7 @@ spmv_lane,excepted_endpoints,0
 spmv_lane,exceptions,2
 spmv_lane,hold_slack_ns,0.006347
 spmv_lane,period_ns,0.888
-spmv_lane,power_mw,58.7015
+spmv_lane,power_mw,57.8986
 spmv_lane,setup_slack_ns,0.017781
 spmv_lane,synth_cells,16331
 spmv_lane,timed_endpoints,14410
