@@ -17,7 +17,7 @@ spmv_lane,synth_cells,16331
 spmv_lane,timed_endpoints,14410
 spmv_lane,wire_length_um,112772
 spmv_lane_eco,bench_multipliers,16
-spmv_lane_eco,bench_nonzeros_per_cycle,12.5614
+spmv_lane_eco,bench_nonzeros_per_cycle,10.0861
 spmv_lane_eco,bench_spread4_nonzeros_per_cycle,4.9476
 spmv_lane_eco,bench_stencil_nonzeros_per_cycle,12.2409
 spmv_lane_eco,bench_tile_latency_cycles,18
@@ -28,7 +28,7 @@ spmv_lane_eco,excepted_endpoints,0
 spmv_lane_eco,exceptions,2
 spmv_lane_eco,hold_slack_ns,0.006233
 spmv_lane_eco,period_ns,0.888
-spmv_lane_eco,power_mw,58.7004
+spmv_lane_eco,power_mw,57.8975
 spmv_lane_eco,setup_slack_ns,0.01503
 spmv_lane_eco,synth_cells,16335
 spmv_lane_eco,timed_endpoints,14410
