@@ -257,7 +257,12 @@ The clock stage already bounds the clock-pin slew and the port-register skew
 routed database by ``make tile-eco`` in one timing round, timed on the
 extraction of the routed database, made in a session of its own:
 
-- Timing round (``flow/spmv_tile/eco.tcl``). Each port register more than 36 ps
+- Timing round (``flow/spmv_tile/eco.tcl``). A leaf whose registers see more
+  than 56 ps of clock-pin slew at SS once routed is cut into groups of 12 near
+  registers, each group beyond the first driven by a copy of the leaf buffer
+  fed from the buffer's own input net. The clock stage cuts its slow leaves
+  before it moves port registers, and a leaf that took registers from 40 to
+  60 um away can end up 60 um long. Then each port register more than 36 ps
   off the mean clock arrival of all core_clk registers once routed moves to an
   ungated leaf within 40 um (60 um for those that found none) whose registers
   are no more than 28 ps off it at both corners, and one still early at both

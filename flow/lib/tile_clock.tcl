@@ -93,6 +93,21 @@ namespace eval tile_clock {
   # first feed allows buffer_delay for the buffer and its wire at the first
   # corner. The feed is then chosen again from the arrivals measured at the
   # pin, a few times, and the one with the smallest worst miss is kept.
+  # A partition's clock buffer stands beside the driver of the tree net that
+  # feeds it, so that the long wire to the partition's clock pin hangs on the
+  # buffer. Hung on the tree net, three such wires slowed a BUFx6f that feeds
+  # half the tree, and every register came 56 ps later at SS.
+  proc place_beside_driver {buffer net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        $buffer setLocation $x [expr {$y + [[[$iterm getInst] getMaster] getHeight]}]
+        return
+      }
+    }
+    error "tile_clock: nothing drives [$net getName]"
+  }
+
   proc attach {detached port_name spine_file lane_latency buffer_master buffer_delay} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
@@ -142,8 +157,6 @@ namespace eval tile_clock {
       $net setSigType CLOCK
       [$buffer findITerm Y] connect $net
       $iterm connect $net
-      lassign [centre $iterm] x y
-      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y - 2.0}]]
       $buffer setPlacementStatus PLACED
 
       set input [$buffer findITerm A]
@@ -160,6 +173,7 @@ namespace eval tile_clock {
           $input disconnect
         }
         $input connect $feed
+        place_beside_driver $buffer $feed
         lappend tried [$feed getName]
         estimate_parasitics -placement
         set reached [corner_arrivals $sta_pin]
@@ -177,6 +191,7 @@ namespace eval tile_clock {
       if {[$input getNet] ne $feed} {
         $input disconnect
         $input connect $feed
+        place_beside_driver $buffer $feed
       }
       set text [lmap corner $corners {
         format "%s %.1f ps against %.1f (%+.1f)" $corner [dict get $reached $corner] \

@@ -89,6 +89,9 @@ clock_eco::move_port_registers $port_registers $target $::tile::clock_port_toler
 estimate_parasitics -placement
 clock_eco::delay_early_registers $port_registers $target $::tile::clock_port_tolerance $::tile::clock_delay_buffer {}
 estimate_parasitics -placement
+# a leaf that took registers from up to 60 um away is cut again
+clock_eco::split_slow_nets core_clk $::tile::clock_sink_slew $::tile::clock_sink_group
+estimate_parasitics -placement
 puts "tile_clock: registers after the port registers [tile_clock::mean_arrivals $registers]"
 
 # Chains threaded again by clock leaf, along their course: ordered by arrival,
@@ -111,5 +114,6 @@ source $::env(TILE_SDC)
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells $::tile::hold_cells]
 set_dont_touch [get_cells spine_repeater_*]
+set_dont_touch [get_nets -of_objects [get_pins spine_repeater_*/A]]
 repair_timing_helper
 detailed_placement

@@ -6,17 +6,22 @@ set eco_db eco_start
 set eco_label eco_before
 source flow/spmv_tile/eco_begin.tcl
 
-# port registers that the clock stage left off the mean arrival once routed
+# Leaves whose registers see more than eco_sink_slew once routed are cut
+# first. The clock stage's port-register moves, which come after its own cut,
+# can leave a leaf net 60 um long with 25 registers.
 set target [clock_eco::register_mean core_clk]
 puts "clock_eco: registers' mean arrival $target"
+set split [clock_eco::split_slow_nets core_clk $::tile::eco_sink_slew $::tile::eco_sink_group]
+
+# port registers that the clock stage left off the mean arrival once routed
 set registers [clock_eco::port_registers core_clk $::tile::port_patterns]
 set moved [clock_eco::move_port_registers $registers $target $::tile::eco_port_tolerance \
-  $::tile::eco_port_good $::tile::clock_reach $::tile::leaf_capacity {}]
+  $::tile::eco_port_good $::tile::clock_reach $::tile::leaf_capacity $split]
 # those left without a leaf try once more at half as far again
 lappend moved {*}[clock_eco::move_port_registers $registers $target $::tile::eco_port_tolerance \
-  $::tile::eco_port_good [expr {1.5 * $::tile::clock_reach}] $::tile::leaf_capacity $moved]
+  $::tile::eco_port_good [expr {1.5 * $::tile::clock_reach}] $::tile::leaf_capacity [concat $split $moved]]
 clock_eco::delay_early_registers $registers $target $::tile::eco_port_tolerance $::tile::clock_delay_buffer \
-  $moved
+  [concat $split $moved]
 
 # scan_mode stands under case analysis in the flow's constraints, so no repair
 # sees its port net, which spans the band from one side to the other. It is

@@ -10,3 +10,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # registers. Setup repair at global route upsized two of them to BUFx12f, which
 # then overlapped their neighbours and stopped detailed placement (DPL-0033).
 set_dont_touch [get_cells spine_repeater_*]
+# The nets into them are closed too: hold repair at global route, asked to
+# buffer in front of a repeater that it may not touch, stopped (RSZ-3009).
+set_dont_touch [get_nets -of_objects [get_pins spine_repeater_*/A]]

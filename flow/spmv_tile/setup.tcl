@@ -88,7 +88,11 @@ namespace eval tile {
   # serve hold repair: one of them stands for two or three buffers.
   variable hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-  # ECO stage. A port register more than eco_port_tolerance ps off the
+  # ECO stage. A leaf whose registers see more than eco_sink_slew ps at SS
+  # once routed is cut into groups of eco_sink_group loads.
+  variable eco_sink_slew 56.0
+  variable eco_sink_group 12
+  # A port register more than eco_port_tolerance ps off the
   # registers' mean arrival once routed (the limit is 44.4 ps) moves to a leaf
   # within clock_reach um that is eco_port_good ps off it at most; one still
   # early is clocked through a clock_delay_buffer.

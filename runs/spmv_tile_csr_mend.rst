@@ -1,0 +1,93 @@
+Register port: access words held from the sampling edge
+=======================================================
+
+A management reset that fell between the edge that samples ``csr_req`` and the
+next edge let the tile perform an access that the master never made.
+``spmv_csr_port`` loaded ``access_write``, ``access_address`` and
+``access_data`` on every edge while ``request`` was 0, and so also on the edge
+that raises ``request``, one edge after ``request_in`` had sampled
+``csr_req``. A master reset with the tile lowers ``csr_req`` and may change its
+other pins at once, and the synchronized management reset reaches the front end
+only after that edge, so the words loaded there were the master's reset pins.
+The locked tile bench now sweeps this case in ``reset_mgmt``. On the frozen RTL::
+
+   FAIL  bench        15 of 16 items passed, 23 s
+           fail run/test=reset_mgmt: BENCH FAIL 2 errors in test reset_mgmt, after: ERROR 1585337 ns cycle 1785: INJECT after the reset at point 10 reads 00000f00 (access read of ID, INJECT before it 00000f06)
+
+Fix
+---
+
+The words load only while ``request_in`` and ``request`` are both 0, so they are
+taken on the edge that samples ``csr_req`` and held until the request has ended.
+The crossing reasons of both tile configurations say so. With the mend the
+tile bench passes 16 of 16 items, and coverage and mutants pass
+(``signoff run signoff/spmv_tile.toml --only bench`` and
+``--only coverage,mutants``). The only other boundary register on the port, the
+core side's ``read_data``, is loaded on the edge that raises the acknowledge and
+held until it falls, after the request synchronizer, so it needs no change.
+
+Layout
+------
+
+The mend changes the tile's RTL, so the tile is laid out again from synthesis
+on the partition of release 1.0, which the mend does not touch. The partition
+flow was brought back to release 1.0's steps for this (its hold-recovery
+changes had no signed-off build), and it rebuilt the signed-off partition: cell
+area 2,787.6 um2, setup +17.8 ps at SS and hold +6.3 ps at FF, as in release
+1.0. Its views carry the OCV (``spmv_lane_views.rst``).
+
+The partition's sign-off on the rebuild read the release figures, and its
+``record`` check failed only on the tile bench's new workload (below), which
+the partition's power is taken from::
+
+   fail bench_nonzeros_per_cycle: 10.086, recorded as 12.561 (within 0.251)
+
+Its figures were recorded in a run of their own (``--record``, SIGNOFF PASS,
+28 checks), and ``--release`` then gave SIGNOFF PASS with 29 checks. The
+partition ECO (``make eco-rtl lane-eco``) was rebuilt and recorded the same way
+(SIGNOFF PASS, 29 checks).
+
+Tile build ``tile_r5``
+----------------------
+
+The tile was built from synthesis with the tile flow as it stood (clock stage
+of ``spmv_tile_clock2.rst``). The clock report after the clock stage, on
+placement parasitics::
+
+   corner slow, placement parasitics of 4_cts, port-register latency of the view 290.5 ps
+   port registers 823 against the mean 593.4 ps of 4889 core_clk registers: earliest -50.7, latest +46.7, 45 over 44.4 ps
+   register clock pins 4944: slew at most 98.4 ps, 68 over 60.0 ps; leaf buffer inputs 451: slew at most 148.0 ps
+   corner fast, placement parasitics of 4_cts, port-register latency of the view 175.0 ps
+   port registers 823 against the mean 334.9 ps of 4889 core_clk registers: earliest -39.6, latest +55.5, 237 over 44.4 ps
+
+Two causes were found on the stage's database:
+
+- The partitions' clock buffers stood at the partitions' clock pins, so three
+  wires of about 85 um hung on one tree net, driven by a BUFx6f of the
+  builder's repair that feeds half the tree. The balancing had set the
+  registers' mean at 526.5 ps at SS; after the joins it was 593.4 ps. The same
+  database with the three buffers' inputs cut reads 536.9 ps at SS and 306.8 ps
+  at FF, against 593.4 and 334.9 with them. The partitions then stood 27 to
+  56 ps before their spine registers.
+- The clock stage cut its slow leaves before it moved the port registers. Leaves
+  that took registers from 40 to 60 um away ended with 24 or 25 registers over
+  50 to 58 um and 60 to 83 ps of clock-pin slew at SS.
+
+Global route then passed without overflow, repaired setup to +0.018 ns, found
+735 hold endpoints (-61.7 ps at FF, on the dealer's boundary registers) and
+stopped in its hold repair::
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'place2902/Y'.
+
+``place2902`` drives one load, a spine repeater, which the flow bars from repair
+(``set_dont_touch``) so that setup repair cannot upsize it in its fixed slot.
+
+Fixes, judged in the next build from the same placement:
+
+- Each partition's clock buffer stands beside the driver of the tree net that
+  feeds it, so the long wire hangs on the buffer (``tile_clock::attach``).
+- The clock stage cuts slow leaves again after the port-register moves.
+- The nets into the spine repeaters are closed to repair too.
+- The ECO's timing round cuts leaves over 56 ps at SS on the routed extraction
+  before it moves port registers.
