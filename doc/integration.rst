@@ -15,7 +15,10 @@ Figures name the run record in ``runs/`` that they come from. Figures that rest 
 the kit's SRAM views, which are abstract and have a typical corner only, are
 estimates. Release 1.0 (commit ``da520c1``, ``runs/release_1.0.rst``) gives
 SIGNOFF PASS with the release bars at both levels and for the late-change ECO at
-both levels, built by ``make signoff`` from a clean checkout.
+both levels, built by ``make signoff`` from a clean checkout. Its register port
+can perform an access that a management reset cut (``runs/spmv_tile_csr_mend.rst``).
+The mended RTL is laid out again, and the mended tile is not yet signed off, so
+the tile figures below are release 1.0's unless they name a build.
 
 Ports
 -----
@@ -345,11 +348,11 @@ its clock pin, taken without a driver (``runs/spmv_lane_route.rst``).
 The four placements hold the budget in the same way. Each port edge faces a
 spine, and the spine registers stand beside the partition pins in the spine's bit
 order, which the R0 and MY copies both see from south to north. Each partition's
-clock pin is driven by a BUFx12f of its own, fed from the tree net that brings the
-partition's port registers to the arrival of its spine registers at both corners.
-At the clock tree the spine registers stood -9.7 to +18.2 ps from the partitions'
-port registers at SS and +12.0 to +29.9 ps at FF (placement parasitics,
-``runs/spmv_tile_clock.rst``, second full run).
+clock pin is driven through two BUFx12f of its own, fed from the tree net that
+brings the partition's port registers to the arrival of its spine registers at
+both corners. At the clock stage of the mended tile the spine registers stood
++2.5 to +13.9 ps from the partitions' port registers at SS and -9.5 to -2.0 ps
+at FF (placement parasitics, build ``tile_r7``, ``runs/spmv_tile_csr_mend.rst``).
 
 Flat timing across both levels on the release tile reads setup +4.3 ps at SS
 and hold +3.7 ps at FF with the frozen partition, and the same (+4.3 ps, +3.7 ps) with its ECO
@@ -537,8 +540,11 @@ Open items
 
 The partition, the tile after its closure ECO, the partition's late-change ECO
 and the tile on it each give SIGNOFF PASS with the release bars in release 1.0
-(``runs/release_1.0.rst``), and no check is pending. The hand-off is built from
-the ECO databases.
+(``runs/release_1.0.rst``). The partition and its ECO give SIGNOFF PASS with the
+release bars on the current build too. The tile with the mended register port
+is not signed off: its last routed build misses setup, hold, port-register
+skew and clock-pin slew (``runs/spmv_tile_csr_mend.rst``). The hand-off is built
+from the ECO databases.
 
 .. list-table::
    :header-rows: 1

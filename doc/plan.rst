@@ -214,10 +214,14 @@ brings its registers to that mean at both corners. The tree builder balances a
 gate as a sink of its own, and its branches into the channels arrive late, so
 without this step the gated registers and the spine registers stand 10 to 70 ps
 off the others at SS. The accumulator banks take a copy of their nearest leaf
-buffer, as the partition's SRAMs do. Each partition's clock pin is driven by a
-BUFx12f of its own, fed from the tree net at which the partition's mean
-port-register latency from its views (290.5 ps at SS, 175.0 ps at FF) brings its
-port registers to the arrival of its spine registers, at both corners.
+buffer, as the partition's SRAMs do. Each partition's clock pin is driven
+through two BUFx12f of its own, fed from the tree net at which the partition's
+mean port-register latency from its views (290.5 ps at SS, 175.0 ps at FF)
+brings its port registers to the arrival of its spine registers, at both
+corners. The first buffer stands beside that net's driver and the second
+halfway to the clock pin, because the wire to a partition runs up to 85 um. Hung
+on the tree net, three such wires moved every register 56 ps later at SS, and
+driven by one buffer, a wire gave 212 ps of slew at the clock pin.
 
 Three rules keep the routed tree close to the one that was balanced. The tree
 builder cuts its wires with a buffer every 40 um, and a branch that is still
@@ -241,8 +245,9 @@ after it needs delay cells for its hold time and the hold uncertainty. Once the
 partitions are joined, a leaf whose registers see more than 52 ps of slew at SS
 is cut into groups of 16, and a port register more than 30 ps off the mean moves
 to an ungated leaf within 40 um (then 60 um) that is 22 ps off it at most, or,
-when early, behind a BUFx6f of its own. These bounds leave room below the
-specification's 60 ps and 44.4 ps for routing.
+when early, behind a BUFx6f of its own. The slow leaves are then cut again,
+since a leaf that took registers from 60 um away can reach 83 ps. These bounds
+leave room below the specification's 60 ps and 44.4 ps for routing.
 
 ``flow/lib/tile_clock_report.tcl`` reads the port-register skew, the slew at the
 registers' clock pins and at the leaf buffers' inputs, and the buffers of the

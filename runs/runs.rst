@@ -459,3 +459,33 @@ reports' own lines, the diagnosis and the fix.
      - --
      - SIGNOFF FAIL: clock-pin slew 64.5 ps at TT (3 pins of the residue check's leaf), record
      - ``spmv_lane_hold.rst``
+   * - 2026-12-27, ``0c6a29e``, flow ``2f642c7`` (release 1.0's partition steps)
+     - partition
+     - sign-off with the release bars
+     - +17.8 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - --
+     - 0 router, deck pass
+     - SIGNOFF PASS, 29 checks, after a ``--record`` run (bench rate of the new workload); 2,787.6 um2, the release 1.0 database
+     - ``spmv_tile_csr_mend.rst``
+   * - 2026-12-27, ``0c6a29e`` with the ECO patch, flow ``2f642c7``
+     - partition ECO
+     - sign-off with the release bars
+     - +15.0 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - --
+     - 0 router, deck pass
+     - SIGNOFF PASS, 30 checks, after a ``--record`` run
+     - ``spmv_tile_csr_mend.rst``
+   * - 2026-12-27, ``736deb4`` (register-port mend), flow ``e73536a``, build ``tile_r5``
+     - tile
+     - global route, stopped in hold repair (RSZ-3009)
+     - +0.018 ns after repair
+     - not read
+     - -61.7 at global route, before repair
+     - 0
+     - --
+     - clock stage: 45 port registers over 44.4 ps at SS and 237 at FF, clock-pin slew up to 98.4 ps; partition clock wires on one trunk net moved every register 56 ps later
+     - ``spmv_tile_csr_mend.rst``

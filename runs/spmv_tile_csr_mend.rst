@@ -91,3 +91,71 @@ Fixes, judged in the next build from the same placement:
 - The nets into the spine repeaters are closed to repair too.
 - The ECO's timing round cuts leaves over 56 ps at SS on the routed extraction
   before it moves port registers.
+
+Build ``tile_r6``
+-----------------
+
+From the same placement, with those fixes. The clock report after the clock
+stage::
+
+   corner slow: port registers 823 against the mean 550.7 ps of 4889 core_clk registers: earliest -30.5, latest +55.9, 15 over 44.4 ps
+   register clock pins 4944: slew at most 212.1 ps, 5 over 60.0 ps
+   corner fast: port registers 823 against the mean 314.5 ps of 4889 core_clk registers: earliest -20.0, latest +48.8, 166 over 44.4 ps
+   u_lane3 clock pin 178.4 ps, port registers 353.4 ps; spine registers 199, mean 316.7 (-36.7)
+
+The joins moved the registers' mean by 20 ps instead of 66. The 166 port
+registers over the limit at FF are the packer's output slots, 48.8 ps late at
+FF only. The slew over 60 ps is at the partitions' clock pins: each buffer now
+drives an 85 um wire alone, at 212 ps on placement parasitics, and the
+partitions stood up to 37 ps after their spine registers at FF. Global route
+passed without overflow; its repair left setup at -1.2 ps at SS and hold at
+-57.3 ps at FF, on the accumulator banks' write data (``u_acc_bank2``, clocked
+56 ps after the sum registers that feed it, with the macro's 50 ps hold time).
+
+Clock stage of ``tile_r7``
+--------------------------
+
+Each partition's clock now passes through two buffers, one beside the feed's
+driver and one halfway to the clock pin, so neither the tree net nor one
+buffer carries the whole wire. From the same placement::
+
+   corner slow: port registers 823 against the mean 549.5 ps of 4889 core_clk registers: earliest -30.6, latest +55.9, 15 over 44.4 ps
+   register clock pins 4944: slew at most 98.4 ps, 3 over 60.0 ps
+   u_lane3 clock pin 242.3 ps, port registers 532.8 ps; spine registers 199, mean 546.7 (+13.9)
+   corner fast: port registers 823 against the mean 314.0 ps of 4889 core_clk registers: earliest -20.0, latest +48.8, 166 over 44.4 ps
+
+Every partition now stands within 14 ps of its spine registers at both corners
+(up to 37 ps before). The three pins over 60 ps are on one gated leaf of the
+dealer, and the packer's output slots still stand 48.8 ps late at FF.
+
+``tile_r6`` routed
+------------------
+
+``tile_r6`` went on through detailed routing (0 violations), the final report
+and GDS, without the closure ECO. The tile clock report on its extraction::
+
+   corner slow, extracted parasitics of 6_final: port registers 823 against the mean 543.5 ps of 4889 core_clk registers: earliest -31.5, latest +73.1, 335 over 44.4 ps
+   register clock pins 4944: slew at most 170.7 ps, 45 over 60.0 ps; leaf buffer inputs 455: slew at most 308.8 ps
+   corner fast, extracted parasitics of 6_final: port registers 823 against the mean 316.7 ps of 4889 core_clk registers: earliest -22.9, latest +84.4, 427 over 44.4 ps
+   fabric input registers 816: mean +38.2 ps from the mean
+
+The routed tree is far slower than the one the clock stage balanced: leaf
+buffer inputs reach 308.8 ps against 169.4 ps on placement parasitics, and
+clock-pin slew 170.7 ps against 98.4. The clock stage estimates clock wires at
+M5's resistance, but the tree's nets were routed largely on M3 and M4 (the net
+feeding 42 leaf buffers at 308.8 ps has 55 M3 and 57 M4 segments against 33 on
+M5). The hold buffers rose to 3,772 (1,888 on the fabric inputs, whose
+registers came 33 to 38 ps after the mean), against 3,457 in release 1.0.
+
+Sign-off of this base run (``signoff run signoff/spmv_tile.toml -D
+tile_variant=base``) passed equiv, rtl, bench, coverage, crossings, lvs,
+routing, gatesim, ir and sdc on the mended netlist, and failed::
+
+   fail setup/func/SS: -0.026748 ns (at least 0), u_dealer.g_group[3].digits[1]$_DFF_P_/QN to u_spine3/lane_grp_data[93]$_DFF_P_/D; 64 of 10974 endpoints miss, by 0.4088 ns in all
+   fail hold/func/FF: -0.046924 ns (at least 0), fab_out_ready to u_packer.slot_select[26]$_SDFFE_PN0P_/D; 130 of 10972 endpoints miss, by 0.6129 ns in all
+   fail port_skew/func/SS/core_clk: 0.072764 ns (at most 0.0444), u_packer.slot_select[30]$_SDFFE_PN0P_/CLK at 0.6166, mean 0.5438; 325 of 823 port registers over
+   fail slew/func/TT: 131.72 ps (at most 60), u_dealer.g_group[2].dealt[94]$_SDFF_PP0_/CLK; 41 of 4932 pins over
+   fail slew/func/SS: 59 pins over; worst _32281_/A 0.8622 ns (at most 0.32), _32238_/B 0.4958 ns (at most 0.32)
+
+Flat timing (``make -f flow/signoff.mk own-flat-tile`` on the base run) read
+setup -29.7 ps at SS and hold -40.9 ps at FF.

@@ -108,6 +108,15 @@ namespace eval tile_clock {
     error "tile_clock: nothing drives [$net getName]"
   }
 
+  # The first buffer of a partition's clock stands beside the feed's driver
+  # and the second halfway to the partition's clock pin.
+  proc place_chain {first second net pin} {
+    place_beside_driver $first $net
+    lassign [$first getLocation] x0 y0
+    lassign [centre $pin] x1 y1
+    $second setLocation [expr {($x0 + [ord::microns_to_dbu $x1]) / 2}] [expr {($y0 + [ord::microns_to_dbu $y1]) / 2}]
+  }
+
   proc attach {detached port_name spine_file lane_latency buffer_master buffer_delay} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
@@ -158,12 +167,18 @@ namespace eval tile_clock {
       [$buffer findITerm Y] connect $net
       $iterm connect $net
       $buffer setPlacementStatus PLACED
+      set feed_buffer [odb::dbInst_create $block $master clkbuf_${name}_feed]
+      set feed_net [odb::dbNet_create $block clknet_${name}_feed]
+      $feed_net setSigType CLOCK
+      [$feed_buffer findITerm Y] connect $feed_net
+      [$buffer findITerm A] connect $feed_net
+      $feed_buffer setPlacementStatus PLACED
 
-      set input [$buffer findITerm A]
+      set input [$feed_buffer findITerm A]
       set sta_pin [get_pins $inst_name/$pin_name]
       set first [lindex $corners 0]
       set wanted [dict map {corner value} $target {
-        expr {-$value + ($corner eq $first ? $buffer_delay : 0.0)}
+        expr {-$value + ($corner eq $first ? 2 * $buffer_delay : 0.0)}
       }]
       lassign [nearest $candidates "" [dict create $first [dict get $wanted $first]]] feed arrivals
       set best ""
@@ -173,7 +188,7 @@ namespace eval tile_clock {
           $input disconnect
         }
         $input connect $feed
-        place_beside_driver $buffer $feed
+        place_chain $feed_buffer $buffer $feed $iterm
         lappend tried [$feed getName]
         estimate_parasitics -placement
         set reached [corner_arrivals $sta_pin]
@@ -191,7 +206,7 @@ namespace eval tile_clock {
       if {[$input getNet] ne $feed} {
         $input disconnect
         $input connect $feed
-        place_beside_driver $buffer $feed
+        place_chain $feed_buffer $buffer $feed $iterm
       }
       set text [lmap corner $corners {
         format "%s %.1f ps against %.1f (%+.1f)" $corner [dict get $reached $corner] \

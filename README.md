@@ -13,156 +13,94 @@ residue-error injection. The tile has 48 SRAM macros.
 
 ![tile of release 1.0](runs/spmv_tile_release.png)
 
-**Release 1.0 is commit `da520c1`.** `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout gives SIGNOFF PASS with the release bars for the partition
-(`spmv_lane`, 28 checks), the tile after its closure ECO (`spmv_tile`, 29
-checks), the partition's late-change ECO (`spmv_lane_eco`, 29 checks) and the
-tile on the ECO partition (`spmv_tile_eco`, 30 checks), and the own checks pass,
-flat timing across both levels among them (`runs/release_1.0.rst`). Every level
-was built in that checkout at `4310fad`, whose build inputs are the same by
-content key. The flow has changed since, towards release 1.1, and this commit
-is not signed off as a whole: see Status, Since release 1.0, and Open.
+**Release 1.0 is commit `da520c1`**, signed off with the release bars at both
+levels and for the late-change ECO at both levels (`runs/release_1.0.rst`). Its
+register port has a fault: a management reset that falls in the mgmt_clk cycle
+after `csr_req` is sampled lets the tile perform an access made of the master's
+pins after the reset fell (`runs/spmv_tile_csr_mend.rst`). This commit mends it
+in the RTL. The partition and its late-change ECO are not touched by the mend;
+rebuilt on this commit they give SIGNOFF PASS with the release bars. The tile
+is being laid out again on the mended RTL and is not signed off at this commit.
 
 ## Targets
 
-Figures from the release run (`runs/release_1.0.rst`) unless a row names
-another record (table in `runs/runs.rst`). The RTL is frozen at `0c6a29e`. The
-partition and the tile's base run are byte for byte the builds of
-`runs/spmv_lane_route.rst` and `runs/spmv_tile_route3.rst`; the closure ECO
-(`runs/spmv_tile_closure.rst`) was rebuilt by `make tile-eco` in the release run.
-Figures that rest on the typical-only SRAM views are estimates.
+Partition figures are from this commit's build, signed off with the release
+bars (`runs/spmv_tile_csr_mend.rst`); the partition and its ECO give the same
+sign-off figures as in release 1.0. Tile figures are release 1.0's where the row
+says so, since the mended tile is not yet signed off. Figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile: setup +1.2 ps at SS, hold +3.7 ps at FF | `release_1.0.rst` | met |
-| Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes at both levels | `release_1.0.rst` | met |
-| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew 36.4 ps at SS and 34.2 ps at FF against 44.4 ps | `release_1.0.rst` | met |
-| Register port delays | 2 ns | in the tile SDC; met on the routed tile | `release_1.0.rst` | met |
-| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% (`scripts/vt_share.py`) | own checks of the release run | met |
-| Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um, measured on the final tile by `scripts/check_tile_floorplan.py` | own checks of the release run | met |
+| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile of release 1.0: setup +1.2 ps, hold +3.7 ps; mended tile (build `tile_r6`, no closure ECO): setup -26.7 ps at SS, hold -46.9 ps at FF | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | partition met; mended tile open |
+| Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes on the partition | `spmv_tile_csr_mend.rst` | met |
+| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew of release 1.0 36.4 ps at SS and 34.2 ps at FF against 44.4 ps; mended tile `tile_r6`: 72.8 ps at SS, 325 of 823 over | `release_1.0.rst`, `spmv_tile_csr_mend.rst` | met in release 1.0; mended tile open |
+| Register port delays | 2 ns | in the tile SDC; met on the release 1.0 tile | `release_1.0.rst` | met in release 1.0 |
+| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% in release 1.0 (`scripts/vt_share.py`) | own checks of the release run | met |
+| Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um (`scripts/check_tile_floorplan.py`); the floorplan is unchanged | own checks of the release run | met |
 | Partition starting utilization | 53% | 52.78% | `spmv_lane_place.rst` | met (within 1 point) |
 | Outlines at freeze | partition 11,614 um2, tile 76,681 um2 | 54.864 x 211.680 um and 276.912 um square | sign-off goals of both levels | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; tile VDD 1.64%, VSS 1.56%, worst at the east spine's foot repeaters (estimates, specified SRAM powers) | `release_1.0.rst` | met |
-| Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.785 (12.56 per cycle on 16 multipliers, estimate), also with the late change | tile bench `test=workload` | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; release 1.0 tile VDD 1.64%, VSS 1.56% (estimates, specified SRAM powers) | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | met |
+| Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.630 (10.09 a cycle on 16 multipliers, groups formed as drawn; 0.622 and 0.628 on two more seeds), estimate | `spmv_tile_rate.rst`, tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
-| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis (26,777 placed with scan, repeaters, clock and 3,457 hold buffers) | `release_1.0.rst` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | with the release bars, from a clean checkout: partition SIGNOFF PASS (28 checks), tile SIGNOFF PASS (29 checks) | `release_1.0.rst` | met, release 1.0 (`da520c1`) |
-| Flat timing across both levels | clean at SS and FF | setup +4.3 ps at SS, hold +3.7 ps at FF; with the ECO partition the same (+4.3 ps, +3.7 ps) | `release_1.0.rst` | met |
-| Late change (ECO) | signed off with outline and pins kept | with the release bars: partition ECO SIGNOFF PASS (29 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, 4 gates added, 1 changed, equivalent to the patched RTL; tile on the ECO partition SIGNOFF PASS (30 checks), pins and outline held | `spmv_lane_eco.rst`, `release_1.0.rst` | met, release 1.0 |
+| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis in release 1.0 | `release_1.0.rst` | recorded; nothing padded or cut |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); mended tile not yet signed off | `spmv_tile_csr_mend.rst` | partition met; tile open |
+| Flat timing across both levels | clean at SS and FF | release 1.0: setup +4.3 ps, hold +3.7 ps; mended tile `tile_r6`: setup -29.7 ps at SS, hold -40.9 ps at FF | `release_1.0.rst` | open on the mended tile |
+| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition not yet rebuilt on the mended RTL | `spmv_lane_eco.rst`, `spmv_tile_csr_mend.rst` | partition met; tile open |
 
 ## Status
 
-- The RTL of both levels is frozen at commit `0c6a29e` (doc/plan.rst, RTL freeze).
-  The tile bench (twelve runs, written from `doc/interface.rst`) and the partition
-  bench (five runs) pass, with 100% line and branch coverage. The partition's
-  mutant score by its own bench is 27 of 30; the three survivors are equivalent
+- RTL: the partition is frozen at `0c6a29e`. The tile's register port
+  (`rtl/tile/spmv_csr_port.sv`) takes the access words on the edge that samples
+  `csr_req` and holds them until the request ends. The tile bench (written from
+  `doc/interface.rst`) passes 16 of 16 items on the mended RTL, with coverage
+  and mutants passing, and fails `reset_mgmt` on the frozen RTL; the partition
+  bench passes, with 100% line and branch coverage. The partition's mutant score
+  by its own bench is 27 of 30; the three survivors are equivalent
   (`runs/spmv_lane_mutants.rst`).
-- The tile's base run (`runs/spmv_tile_route3.rst`) has no spine overflow and
-  routes clean. The closure ECO (`make tile-eco`, doc/plan.rst "Closure ECO at the
-  tile", `runs/spmv_tile_closure.rst`) repairs it in a clock round, a timing round
-  and a last round, each on the extraction of the database before it: two gated
-  dealer leaves cut, 157 port registers moved to leaves near the mean clock
-  arrival and 13 clocked through two delay buffers, slew repair with `scan_mode`
-  freed, setup and hold repair with the partitions' early delays derated and extra
-  hold uncertainty at their clock pins (the partition's fast view reads about
-  15 ps kinder than its netlist on outputs and 9 to 10 ps on inputs), and four
-  spine drivers swapped for their LVT twins. Sign-off of the database built by
-  hand round by round: setup +3.1 ps at SS, hold +3.5 ps at FF. Sign-off of the
-  one that `make tile-eco` built in the release run: setup +1.2 ps at SS, hold
-  +3.7 ps at FF, port-register skew 36.4 ps at SS and 34.2 ps at FF, clock-pin
-  slew 54.6 ps at TT, worst slew 310.4 ps.
-- The DRT-1231 stop of detailed routing in the ECO rounds is handled by listing
-  the pin from the log and running the round again with its net rerouted; it
-  happened on one pin in each round.
-- Flat timing across both levels passes on the release tile at SS (+4.3 ps) and
-  FF (+3.7 ps) with the frozen partition, and the same (+4.3 ps, +3.7 ps) with the ECO partition
-  (`make own-flat-tile`, `own-flat-tile-eco`). Review finding 9 is covered by
-  this run.
-- The late change: specification (doc/interface.rst, Uncorrectable-row change),
-  model switch and Murphi runs, RTL patch (`eco/`), bench patch with directed
-  tests at both levels, the partition ECO (`make lane-eco`, SIGNOFF PASS of
-  `signoff/spmv_lane_eco.toml` with its `[frozen]` table), and the tile on the ECO
-  partition (`make tile-lane-eco`, SIGNOFF PASS of `signoff/spmv_tile_eco.toml`,
-  30 checks). `make signoff` now builds and signs off the ECO at both levels too.
-- Own checks on the closure tile and the partition: SLVT share, four-state
-  simulation, scan shift through all nine tile chains (3,932 shift cycles) and
-  eight partition chains, the tile floorplan check (3,544 items) and flat timing
-  pass.
-- `make handoff` writes the hand-off views into `build/handoff` from the ECO
-  databases (doc/integration.rst).
-- Release 1.0 (`runs/release_1.0.rst`): `make signoff` in a fresh clone built
-  every level at `4310fad`. The partition, the partition ECO and the tile's base
-  run came out byte for byte as the builds recorded before; the closure ECO's
-  clock round routed 21 vias differently from the round run by hand at an
-  earlier flow commit, so the release tile is its own database (setup +1.2 ps
-  rather than +3.1 ps). That invocation's sign-offs stopped at once, because
-  `signoff` refuses `--record` with `--release`; `make signoff
-  SIGNOFF_FLAGS=--release` in the same checkout at `da520c1` (same content keys)
-  kept every stage and gave SIGNOFF PASS for all four configurations, with the
-  own checks passing.
-
-### Since release 1.0
-
-The flow has changed since release 1.0 to recover the hold padding at its causes,
-and release 1.1 is not built yet. The RTL, the benches and the locked limits are
-unchanged. Release 1.0 stays buildable from `da520c1`; the figures in the table
-above are release 1.0's.
-
-- Partition (`runs/spmv_lane_hold.rst`): scan chains threaded again by clock leaf
-  once the tree is built, the kit's delay cells free for hold repair, setup and
-  hold repaired to the partition's targets, and a leaf buffer moved to registers
-  that it stood far from. Build `lane_r4` passed every sign-off check but
-  `record` (its figures changed): 491 hold buffers against release 1.0's 2,442
-  (2,155 inserted at the clock tree and 287 at global route), 17,623 cells against
-  19,573, cell area 2,657.7 against 2,787.6 um2, setup +40.3 ps at SS and hold
-  +9.0 ps at FF. The flow as committed since then has not met release 1.1's
-  +5 ps hold target at FF: `lane_r6` passed every check but `record` with hold
-  +3.3 ps, and `lane_r7` (hold margin 13 ps) read +3.0 ps and failed clock-pin
-  slew on one leaf (64.5 ps at TT). Both point at the partition's clock nets,
-  which are not yet routed on the layers that the tree is built for; the three
-  items stand in `signoff/pending`.
-- Timing views (`runs/spmv_lane_views.rst`): `write_timing_model` wrote plain
-  arcs, and the tile derated them, which left the view 15 ps kind on outputs
-  and 9 to 10 ps into the partition at FF. The views now carry the OCV: check
-  margins timed with the derates, and early and late clock-to-output arcs
-  written so that the tile's 5% derate gives the derated figures back. `scripts/view_check.sh` (own check `own-views`) compares
-  view and netlist on every partition pin in the tile at SS and FF; it has not
-  yet run on a routed tile.
-- Tile (`runs/spmv_tile_clock2.rst`): the clock stage bounds leaf input slew,
-  leads the fabric input registers, and repairs clock-pin slew and port-register
-  skew, so the closure ECO is one timing round (the clock round is removed). The
-  chains follow their leaves in course order. The last tile run stopped at
-  global route on two upsized spine repeaters, now barred from repair.
-- `make handoff` writes SDC that stands alone for each level, mode and corner
-  (doc/integration.rst, Hand-off).
+- Partition: the partition flow has release 1.0's steps, and its database, its
+  late-change ECO and their sign-offs are release 1.0's. Their timing views
+  carry the OCV (`runs/spmv_lane_views.rst`). `spmv_lane` gives SIGNOFF PASS with
+  the release bars (29 checks) and `spmv_lane_eco` too (30 checks), after their
+  figures were recorded, since the tile bench's workload changed
+  (`runs/spmv_tile_rate.rst`).
+- Tile: laid out again from synthesis on the mended RTL and the partition of
+  release 1.0. Build `tile_r6` (flow `abd297d`) routed with 0 violations, and
+  its sign-off passes equiv, rtl, bench, crossings, lvs, routing, gatesim and ir
+  on the mended netlist, but fails slack (-26.7 ps setup at SS, -46.9 ps hold at
+  FF), clocks (port-register skew 72.8 ps at SS, clock-pin slew 131.7 ps at TT)
+  and electrical (`scan_mode`'s unbuffered port net, which only the closure ECO
+  repairs). The routed clock tree is far slower than the clock stage's estimate
+  (`runs/spmv_tile_csr_mend.rst`). The clock stage at this commit drives each
+  partition's clock through two buffers (build `tile_r7`, judged on placement
+  and global route); no tile at this commit has been routed.
+- `make handoff` writes the hand-off views from the ECO databases
+  (doc/integration.rst); the tile SDC that stands alone has not been written
+  for the mended tile.
 
 ### Open
 
-- `signoff/pending` lists the partition's `record` (its figures changed with
-  the flow), its clock-pin slew on one leaf in the last build, and release 1.1's
-  partition hold target. The tile, the partition ECO and the tile on it were not
-  rebuilt with this flow, so their sign-off at this commit is not known, and
-  their rows in `runs/signoff.csv` are release 1.0's.
-- The view check (`own-views`) and flat timing have not run on a tile built on
-  the new views, and no ECO round has run with this flow, so the cause of the
-  router's DRT-1231 stops in the ECO rounds is still unknown.
+- The mended tile is not signed off, so the tile figures that meet the targets
+  are release 1.0's, whose register port has the fault. The routed clock tree must
+  be built on the wires that routing gives it (the tree's nets went largely to
+  M3 and M4, against the M5 resistance that the clock stage estimates with);
+  then the closure ECO, the tile on the ECO partition, flat timing, the view
+  check, `make handoff` and a release run follow.
+- The closure ECO of release 1.0 (its clock round `flow/spmv_tile/eco_clock.tcl`,
+  kept in the tree outside the build, and its timing round with the extra derate
+  at the partitions' clock pins) runs at `da520c1`. The partition's
+  hold-recovery flow (leaf-ordered chains, delay cells, far leaves moved), which
+  had no signed-off build (`runs/spmv_lane_hold.rst`), runs at `ed2a17c`.
+- The view check (`own-views`) and flat timing have not run on a routed tile
+  built on the views with the OCV.
 - The kit's SRAM views have no layout (the GDS holds the 48 macros as empty
   cells) and a typical corner only, so every path through a macro, the power and
   the IR drop are estimates.
-- The release runs compared their figures with `runs/signoff.csv` as it stood
-  (the tile's rows from its `--record` run at flow `b39cbde`) and passed its
-  `record` check. The tile's rows now come from `--record` runs of
-  `spmv_tile` and `spmv_tile_eco` on the release build (SIGNOFF PASS, 28 and 29
-  checks, `record` not applicable in a recording run); the partition's rows
-  stand, its builds being byte for byte the same.
-- Weaknesses: the slow inner clock net of the dealer branch (one repair buffer
-  driving 30 leaves) and the clock repeater chains remain, worked round register
-  by register by the ECO; the ECO's detailed routing reruns whole-die passes
-  (about 9 minutes each) even for a few nets, and its last round runs a second
-  pass, with a 25-minute detailed route that changes nothing, when the only
-  spine net over its slew bar has a driver with no faster twin; the ECO rounds
-  repeat exactly only at 8 threads; `sts_row_done` of the partitions is unread
-  at the top and `csr_ack` is one AND gate after its register (frozen RTL).
+- Weaknesses: the slow inner clock net of the dealer branch and the clock
+  repeater chains remain; the ECO's detailed routing reruns whole-die passes
+  even for a few nets; the ECO rounds repeat exactly only at 8 threads;
+  `sts_row_done` of the partitions is unread at the top and `csr_ack` is one AND
+  gate after its register.
 
 ## Layout of the repository
 
