@@ -489,3 +489,23 @@ reports' own lines, the diagnosis and the fix.
      - --
      - clock stage: 45 port registers over 44.4 ps at SS and 237 at FF, clock-pin slew up to 98.4 ps; partition clock wires on one trunk net moved every register 56 ps later
      - ``spmv_tile_csr_mend.rst``
+   * - 2026-12-27, ``736deb4``, flow ``abd297d``, build ``tile_r6``
+     - tile
+     - sign-off of the base run, no closure ECO
+     - -26.7 (sign-off)
+     - -408.8
+     - -46.9 (sign-off)
+     - 0
+     - 0 router
+     - SIGNOFF FAIL: slack, clocks (port-register skew 72.8 ps at SS, clock-pin slew 131.7 ps at TT), electrical; routed tree slower than its estimate; flat -29.7 / -40.9 ps; 3,772 hold buffers
+     - ``spmv_tile_csr_mend.rst``
+   * - 2026-12-27, ``736deb4``, flow ``fc4e110``, build ``tile_r7``
+     - tile
+     - global route (6 threads)
+     - +0.2
+     - 0
+     - -42.9
+     - 0
+     - --
+     - clock stage: partitions within 14 ps of their spine registers; 15 port registers over 44.4 ps at SS, 166 at FF
+     - ``spmv_tile_csr_mend.rst``

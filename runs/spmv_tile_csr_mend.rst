@@ -157,5 +157,49 @@ routing, gatesim, ir and sdc on the mended netlist, and failed::
    fail slew/func/TT: 131.72 ps (at most 60), u_dealer.g_group[2].dealt[94]$_SDFF_PP0_/CLK; 41 of 4932 pins over
    fail slew/func/SS: 59 pins over; worst _32281_/A 0.8622 ns (at most 0.32), _32238_/B 0.4958 ns (at most 0.32)
 
+drc, levels and goals passed too. The verdict::
+
+   SIGNOFF FAIL spmv_tile (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` fails on the changed workload's rate and on this run's slack and
+wire length (348,320 um against 299,762). The tile's rows in ``signoff.csv``
+were not rewritten, since the run is not signed off. Synthesis gave 20,627
+cells (20,741 in release 1.0), the cell area is 4,189.5 um2 and the power
+285.8 mW (estimate).
+
 Flat timing (``make -f flow/signoff.mk own-flat-tile`` on the base run) read
 setup -29.7 ps at SS and hold -40.9 ps at FF.
+
+The view check (``own-views``) ran on a routed tile for the first time. Its
+netlist side first stopped on ``get_pins -leaf``, which this sta lacks, and then
+on the partitions' supply ports, which the views do not have. Both are fixed in
+``scripts/flat_timing.tcl``. It then failed::
+
+   view_check: SS input hold: worst view minus netlist -99.7 ps at u_lane2/scan_in[5] (view +291.9, netlist +391.6)
+   view_check: FF input hold: worst view minus netlist -78.4 ps at u_lane2/scan_in[5] (view +167.9, netlist +246.4)
+   view_check: 3580 pin checks differ by more than 2.0 ps
+   VIEW_CHECK FAIL
+
+The worst pins are on the shift paths between partitions, whose scan-out
+buffer stands at the chain's last flop, far from the port, in the partition of
+release 1.0. On an output the netlist side takes the slack at the driver inside
+the partition, which also counts paths from that driver to the partition's own
+logic. So part of the 3,580 differences may come from the check, not the views.
+They were not separated.
+
+Global route of ``tile_r7`` (run at 6 threads beside other runs, so its
+database is not the one that the flow's 8 threads give) passed without overflow
+and read::
+
+   timing 5_1_grt: slow  setup WNS      0.2 ps  TNS        0.0 ps  hold WNS     12.6 ps  TNS        0.0 ps
+   timing 5_1_grt: fast  setup WNS    186.5 ps  TNS        0.0 ps  hold WNS    -42.9 ps  TNS      -78.8 ps
+
+against -1.2 ps and -57.3 ps (TNS -329.3 ps) for ``tile_r6``. Its detailed
+routing had not finished when this record was written.
+
+Not run
+-------
+
+No closure ECO ran on the mended tile, so neither its clock-slew cut nor the
+DRT-1231 stops were seen. The tile on the ECO partition (``make tile-lane-eco``),
+its sign-off, the hand-off and a release run were not made on the mended RTL.

@@ -216,6 +216,8 @@ if {$boundary ne ""} {
   set out [open $boundary w]
   foreach lane $lanes {
     foreach pin [get_pins $lane/*] {
+      # the netlist's partition has supply ports, which the view has not
+      if {[$pin port_name] in {VDD VSS}} continue
       set direction [get_property $pin direction]
       if {$direction ni {input output}} {
         flat_fail "[get_full_name $pin] is $direction"
@@ -225,15 +227,15 @@ if {$boundary ne ""} {
         set inner [list $pin]
       } else {
         set inner {}
-        set net [$pin net]
-        if {$net ne "NULL"} {
-          foreach leaf [get_pins -quiet -leaf -of_objects $net] {
-            if {[string first $lane/ [get_full_name $leaf]] != 0} continue
-            if {($direction eq "input") == ([get_property $leaf direction] eq "input")} {
-              lappend inner $leaf
-            }
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+          set leaf [$connected next]
+          if {![$leaf is_leaf] || [string first $lane/ [get_full_name $leaf]] != 0} continue
+          if {($direction eq "input") == ([get_property $leaf direction] eq "input")} {
+            lappend inner $leaf
           }
         }
+        $connected finish
       }
       set setup INF
       set hold INF
