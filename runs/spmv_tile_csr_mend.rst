@@ -132,7 +132,7 @@ dealer, and the packer's output slots still stand 48.8 ps late at FF.
 ------------------
 
 ``tile_r6`` went on through detailed routing (0 violations), the final report
-and GDS, without the closure ECO. The tile clock report on its extraction::
+and GDS, without the closure ECO (layout picture ``spmv_tile_r6.png``). The tile clock report on its extraction::
 
    corner slow, extracted parasitics of 6_final: port registers 823 against the mean 543.5 ps of 4889 core_clk registers: earliest -31.5, latest +73.1, 335 over 44.4 ps
    register clock pins 4944: slew at most 170.7 ps, 45 over 60.0 ps; leaf buffer inputs 455: slew at most 308.8 ps

@@ -91,8 +91,11 @@ typical-only SRAM views are estimates.
   at the partitions' clock pins) runs at `da520c1`. The partition's
   hold-recovery flow (leaf-ordered chains, delay cells, far leaves moved), which
   had no signed-off build (`runs/spmv_lane_hold.rst`), runs at `ed2a17c`.
-- The view check (`own-views`) and flat timing have not run on a routed tile
-  built on the views with the OCV.
+- On the routed base of `tile_r6`, flat timing fails (-29.7 ps at SS, -40.9 ps
+  at FF) and the view check fails (3,580 pin checks over 2 ps, worst 99.7 ps
+  on the scan paths between partitions). On outputs the check's netlist side
+  also counts paths from the driver into the partition's own logic, so part of
+  that may be the check's own.
 - The kit's SRAM views have no layout (the GDS holds the 48 macros as empty
   cells) and a typical corner only, so every path through a macro, the power and
   the IR drop are estimates.
