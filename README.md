@@ -161,7 +161,7 @@ and ends with a line `ci: N passed, N failed`.
 | `make lane-cts lane-route lane-final lane-abstract` | partition clock tree, routing, GDS and abstract views |
 | `make tile-synth tile-floorplan tile-place` | top flow through placement, with the partition's abstract |
 | `make tile-cts tile-grt tile-route tile-final` | top clock tree, global and detailed routing, GDS with the partition merged |
-| `make tile-eco` | the closure ECO of the routed top, a clock round and a timing round each on its own extraction, in flow variant `closure` (the tile that sign-off reads) |
+| `make tile-eco` | the closure ECO of the routed top, a timing round and a last round each on its own extraction, in flow variant `closure` (the tile that sign-off reads) |
 | `make eco-rtl lane-eco` | patched RTL and benches in `build/eco`, and the partition ECO in flow variant `eco` |
 | `make tile-lane-eco` | the closure tile through fill, final report and GDS with the ECO partition's views, in flow variant `eco` |
 | `make handoff` | hand-off views in `build/handoff` |
