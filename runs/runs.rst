@@ -499,13 +499,13 @@ reports' own lines, the diagnosis and the fix.
      - 0 router
      - SIGNOFF FAIL: slack, clocks (port-register skew 72.8 ps at SS, clock-pin slew 131.7 ps at TT), electrical; routed tree slower than its estimate; flat -29.7 / -40.9 ps; 3,772 hold buffers
      - ``spmv_tile_csr_mend.rst``
-   * - 2026-12-27, ``736deb4``, flow ``fc4e110``, build ``tile_r7``
+   * - 2026-12-27, ``736deb4``, flow ``fc4e110``, build ``tile_r7`` (6 threads)
      - tile
-     - global route (6 threads)
-     - +0.2
+     - final report, no closure ECO
+     - -47.8 (flow's final report)
+     - not read
+     - -58.0 (flow's final report)
      - 0
-     - -42.9
-     - 0
-     - --
-     - clock stage: partitions within 14 ps of their spine registers; 15 port registers over 44.4 ps at SS, 166 at FF
+     - 0 router
+     - routed: 177 port registers over 44.4 ps at SS and 235 at FF, clock-pin slew 83.6 ps at SS, leaf buffer inputs 312.2 ps; 2,824 hold buffers; not signed off
      - ``spmv_tile_csr_mend.rst``

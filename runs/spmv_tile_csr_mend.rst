@@ -194,8 +194,41 @@ and read::
    timing 5_1_grt: slow  setup WNS      0.2 ps  TNS        0.0 ps  hold WNS     12.6 ps  TNS        0.0 ps
    timing 5_1_grt: fast  setup WNS    186.5 ps  TNS        0.0 ps  hold WNS    -42.9 ps  TNS      -78.8 ps
 
-against -1.2 ps and -57.3 ps (TNS -329.3 ps) for ``tile_r6``. Its detailed
-routing had not finished when this record was written.
+against -1.2 ps and -57.3 ps (TNS -329.3 ps) for ``tile_r6``. It routed with
+0 violations (6 threads too), and the tile clock report on its extraction
+read::
+
+   corner slow: port registers 823 against the mean 558.9 ps of 4889 core_clk registers: earliest -45.3, latest +68.3, 177 over 44.4 ps
+   register clock pins 4944: slew at most 83.6 ps, 13 over 60.0 ps; leaf buffer inputs 455: slew at most 312.2 ps
+   corner fast: port registers 823 against the mean 329.0 ps of 4889 core_clk registers: earliest -27.3, latest +80.2, 235 over 44.4 ps
+
+.. list-table:: Routed base runs of the mended tile, on extraction
+   :header-rows: 1
+
+   * - Figure
+     - ``tile_r6``
+     - ``tile_r7``
+   * - Port registers over 44.4 ps, SS / FF
+     - 335 / 427
+     - 177 / 235
+   * - Clock-pin slew, most at SS (pins over 60 ps)
+     - 170.7 ps (45)
+     - 83.6 ps (13)
+   * - Leaf buffer input slew, most at SS
+     - 308.8 ps
+     - 312.2 ps
+   * - Setup at SS, hold at FF (flow's final report)
+     - -26.7 ps, -59.6 ps
+     - -47.8 ps, -58.0 ps
+   * - Hold buffers
+     - 3,772
+     - 2,824 (1,475 on fabric inputs)
+
+The two buffers took the slow partition clock pins out, and the hold buffers
+fell below release 1.0's 3,457. The routed tree's inner nets stay as slow as
+in ``tile_r6``, so the port-register skew and the hold on the fabric inputs
+still miss: the tree must be built against the wires that routing gives it.
+``tile_r7`` was not signed off.
 
 Not run
 -------

@@ -72,8 +72,10 @@ typical-only SRAM views are estimates.
   and electrical (`scan_mode`'s unbuffered port net, which only the closure ECO
   repairs). The routed clock tree is far slower than the clock stage's estimate
   (`runs/spmv_tile_csr_mend.rst`). The clock stage at this commit drives each
-  partition's clock through two buffers (build `tile_r7`, judged on placement
-  and global route); no tile at this commit has been routed.
+  partition's clock through two buffers: build `tile_r7`, routed at 6 threads,
+  reads clock-pin slew 83.6 ps at SS (170.7 in `tile_r6`), 177 port registers
+  over 44.4 ps at SS (335) and 2,824 hold buffers (3,772), and was not signed
+  off.
 - `make handoff` writes the hand-off views from the ECO databases
   (doc/integration.rst); the tile SDC that stands alone has not been written
   for the mended tile.
