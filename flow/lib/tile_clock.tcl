@@ -441,8 +441,12 @@ namespace eval tile_clock {
   # um of the leaf. Each leaf tries the nets that the arrivals predict best,
   # measured one at a time, and keeps the best, its own feed included. A leaf
   # whose registers are mostly in the dict lead_pins (by clock pin name) aims
-  # lead ps before the target.
-  proc balance_leaves {port_name target tolerance reach {lead_pins {}} {lead 0.0}} {
+  # lead ps before the target. A net whose loads would then see more than
+  # slew_limit ps, and more than before, is not taken: without that bound one
+  # BUFx24 net took 23 leaves, read 169 ps at its loads on the placement's
+  # wires and 312 ps once routed, and its leaves came 60 ps later than the
+  # stage had balanced them.
+  proc balance_leaves {port_name target tolerance reach slew_limit {lead_pins {}} {lead 0.0}} {
     set corners [dict keys $target]
     set goal $target
     set nets [tree_nets $port_name]
@@ -464,6 +468,7 @@ namespace eval tile_clock {
     }
 
     set moved 0
+    set refused 0
     foreach net $nets {
       set pins {}
       set leaf ""
@@ -527,9 +532,15 @@ namespace eval tile_clock {
       set best [list $worst $feed $misses]
       foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
         set other [lindex $entry 1]
+        set before [clock_eco::load_slew [input_iterms $other]]
         $input disconnect
         $input connect $other
         estimate_parasitics -placement
+        set after [clock_eco::load_slew [input_iterms $other]]
+        if {$after > $slew_limit && $after > $before} {
+          incr refused
+          continue
+        }
         set trial [dict map {corner value} [mean_arrivals $pins] {expr {$value - [dict get $target $corner]}}]
         set trial_worst [tcl::mathfunc::max {*}[lmap miss [dict values $trial] {expr {abs($miss)}}]]
         if {$trial_worst < [lindex $best 0]} {
@@ -549,6 +560,17 @@ namespace eval tile_clock {
           [$leaf getName] [llength $pins] [$choice getName] $worst [join $text {, }]]
       }
     }
-    puts "tile_clock: $moved leaf buffers fed again"
+    puts "tile_clock: $moved leaf buffers fed again; $refused trials refused for slew over $slew_limit ps"
+  }
+
+  # a net's input pins
+  proc input_iterms {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    return $loads
   }
 }

@@ -43,7 +43,7 @@ dict for {name pin} [clock_eco::port_registers core_clk $::tile::fabric_input_pa
 }
 puts "tile_clock: [dict size $fabric_inputs] fabric input registers lead by $::tile::fabric_input_lead ps"
 tile_clock::balance_leaves core_clk $target $::tile::leaf_tolerance $::tile::clock_reach \
-  $fabric_inputs $::tile::fabric_input_lead
+  $::tile::clock_inner_slew $fabric_inputs $::tile::fabric_input_lead
 tile_clock::remove_idle_buffers
 
 # accumulator banks beside the band's registers
@@ -75,6 +75,12 @@ puts "tile_clock: registers after the joins [tile_clock::mean_arrivals $register
 estimate_parasitics -placement
 clock_eco::split_slow_nets core_clk $::tile::clock_sink_slew $::tile::clock_sink_group
 estimate_parasitics -placement
+# Each leaf cut hangs one more buffer on its feed. A tree net that gives its
+# buffers more than clock_inner_slew is cut again before the port registers are
+# placed on the tree: such nets, 150 to 169 ps on the placement's wires, read
+# twice that once routed.
+clock_eco::split_slow_nets core_clk $::tile::clock_inner_slew $::tile::clock_inner_group buffers
+estimate_parasitics -placement
 set target [clock_eco::register_mean core_clk]
 set port_registers [clock_eco::port_registers core_clk $::tile::port_patterns]
 puts "tile_clock: [dict size $port_registers] port registers, mean arrival $target"
@@ -89,8 +95,11 @@ clock_eco::move_port_registers $port_registers $target $::tile::clock_port_toler
 estimate_parasitics -placement
 clock_eco::delay_early_registers $port_registers $target $::tile::clock_port_tolerance $::tile::clock_delay_buffer {}
 estimate_parasitics -placement
-# a leaf that took registers from up to 60 um away is cut again
+# a leaf that took registers from up to 60 um away is cut again, and a tree
+# net that the cuts slowed too
 clock_eco::split_slow_nets core_clk $::tile::clock_sink_slew $::tile::clock_sink_group
+estimate_parasitics -placement
+clock_eco::split_slow_nets core_clk $::tile::clock_inner_slew $::tile::clock_inner_group buffers
 estimate_parasitics -placement
 puts "tile_clock: registers after the port registers [tile_clock::mean_arrivals $registers]"
 
