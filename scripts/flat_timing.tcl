@@ -209,10 +209,25 @@ set worst [worst_slack -$check]
 set total [total_negative_slack -$check]
 puts [format "flat %s %s %s: WNS %+.1f ps, TNS %.1f ps" $scope $kit_corner $check_name $worst $total]
 
-# Worst setup and hold slack of the paths through each partition pin. On the
-# view that is the pin itself. On the netlist it is the partition's own cells
-# on the pin's net: the loads of an input and the driver of an output.
+# Slew limits across both levels. The partitions' views show a partition's pins
+# alone, so a wire that runs on inside a partition is judged here only.
+puts [captured {report_check_types -max_slew -digits 1}]
+set slew_misses [sta::max_slew_violation_count]
+if {![string is integer -strict $slew_misses]} {
+  flat_fail "slew violation count unreadable: $slew_misses"
+}
+puts "flat $scope $kit_corner slew: $slew_misses pins over their limit"
+if {$slew_misses > 0} {
+  puts [captured {report_check_types -max_slew -violators -digits 1}]
+}
+
+# Worst setup and hold slack of the paths through each partition pin, by path
+# search on the view and the netlist alike. A netlist pin's own slack can carry
+# the clock reconvergence credit of another path to the same register, and an
+# output's driver can also feed the partition's own logic.
 if {$boundary ne ""} {
+  # the crossing's period warning, reported once above, would come with every search
+  suppress_msg 1010
   set out [open $boundary w]
   foreach lane $lanes {
     foreach pin [get_pins $lane/*] {
@@ -223,26 +238,12 @@ if {$boundary ne ""} {
         flat_fail "[get_full_name $pin] is $direction"
       }
       if {[get_full_name $pin] in [get_full_name [get_pins -quiet $lane/core_clk]]} continue
-      if {$views} {
-        set inner [list $pin]
-      } else {
-        set inner {}
-        set connected [$pin connected_pin_iterator]
-        while {[$connected has_next]} {
-          set leaf [$connected next]
-          if {![$leaf is_leaf] || [string first $lane/ [get_full_name $leaf]] != 0} continue
-          if {($direction eq "input") == ([get_property $leaf direction] eq "input")} {
-            lappend inner $leaf
-          }
-        }
-        $connected finish
-      }
       set setup INF
       set hold INF
-      foreach leaf $inner {
-        foreach {side property} {setup slack_max hold slack_min} {
-          set slack [get_property $leaf $property]
-          if {$slack ne "INF" && [string is double -strict $slack] && abs($slack) < 1e29
+      foreach {side delay} {setup max hold min} {
+        foreach path [find_timing_paths -through $pin -path_delay $delay] {
+          set slack [get_property $path slack]
+          if {[string is double -strict $slack] && abs($slack) < 1e29
               && ([set $side] eq "INF" || $slack < [set $side])} {
             set $side $slack
           }
@@ -252,9 +253,13 @@ if {$boundary ne ""} {
     }
   }
   close $out
+  unsuppress_msg 1010
   puts "flat: boundary slacks written to $boundary"
 }
 if {$worst < 0} {
   flat_fail "$check_name slack [format %+.1f $worst] ps at $kit_corner"
+}
+if {$slew_misses > 0} {
+  flat_fail "$slew_misses pins over their slew limit at $kit_corner"
 }
 puts "FLAT_TIMING PASS"

@@ -32,7 +32,7 @@ if [ -n "$broken" ]; then
   rm -rf "$copy"
   mkdir -p "$copy"
   for file in 6_final.v 6_final_slow.spef 6_final_fast.spef; do
-    ln -s "$root/$lane_results/$file" "$copy/$file" || exit 1
+    ln -s "$(realpath -e "$lane_results/$file")" "$copy/$file" || exit 1
   done
   for corner in slow fast; do
     python3 tests/cases/view_check/late_arc.py "$lane_results/spmv_lane_$corner.lib" "$copy/spmv_lane_$corner.lib" || exit 1
