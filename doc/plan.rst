@@ -238,7 +238,14 @@ At the tile, before the tree is balanced, a tree net that feeds buffers and
 gives them more than 70 ps of slew at SS is cut among copies of its driver,
 about eight buffers each, so that no leaf buffer's input is slow: the builder's
 repair of long clock nets had left one BUFx24 feeding 30 leaf buffers at 137 to
-198 ps, and their registers came 44 to 48 ps late at FF only. The leaves that
+198 ps, and their registers came 44 to 48 ps late at FF only. The same bound
+holds while the leaves are balanced: a leaf is not fed again from a net whose
+loads would then see more than 70 ps, unless they already did. Without it one
+BUFx24 net took 23 more leaves, read 169 ps at its loads on the placement's
+wires and 312 ps once routed, and those leaves came 60 ps later than balanced.
+On ``tile_r7`` the 562 clock buffer inputs within 70 ps on the placement's
+wires read -17 to +37 ps off that once routed.
+The leaves that
 clock the registers capturing fabric inputs aim 15 ps before the mean arrival,
 since those inputs' minimum delay counts from the mean and a register at or
 after it needs delay cells for its hold time and the hold uncertainty. Once the
@@ -246,7 +253,9 @@ partitions are joined, a leaf whose registers see more than 52 ps of slew at SS
 is cut into groups of 16, and a port register more than 30 ps off the mean moves
 to an ungated leaf within 40 um (then 60 um) that is 22 ps off it at most, or,
 when early, behind a BUFx6f of its own. The slow leaves are then cut again,
-since a leaf that took registers from 60 um away can reach 83 ps. These bounds
+since a leaf that took registers from 60 um away can reach 83 ps. Each leaf cut
+hangs one more buffer on its feed, so a tree net over 70 ps is cut again after
+each round of leaf cuts, before and after the port registers move. These bounds
 leave room below the specification's 60 ps and 44.4 ps for routing.
 
 ``flow/lib/tile_clock_report.tcl`` reads the port-register skew, the slew at the
@@ -262,8 +271,14 @@ The clock stage already bounds the clock-pin slew and the port-register skew
 routed database by ``make tile-eco`` in one timing round, timed on the
 extraction of the routed database, made in a session of its own:
 
-- Timing round (``flow/spmv_tile/eco.tcl``). A leaf whose registers see more
-  than 56 ps of clock-pin slew at SS once routed is cut into groups of 12 near
+- Timing round (``flow/spmv_tile/eco.tcl``). A leaf whose port registers are
+  more than 36 ps late at both corners once routed is first fed again from a
+  tree net of buffers alone, driven within 40 um of the leaf buffer (60 um
+  where none served), whose extracted arrival brings them within 28 ps of the
+  mean and whose loads read 80 ps of slew at most. The packer's slot
+  registers stood 42 to 60 ps late on leaves fed from one slow net of the
+  dealer branch, with no leaf near enough to move them to. Then a leaf whose
+  registers see more than 56 ps of clock-pin slew at SS is cut into groups of 12 near
   registers, each group beyond the first driven by a copy of the leaf buffer
   fed from the buffer's own input net. The clock stage cuts its slow leaves
   before it moves port registers, and a leaf that took registers from 40 to
@@ -271,7 +286,13 @@ extraction of the routed database, made in a session of its own:
   off the mean clock arrival of all core_clk registers once routed moves to an
   ungated leaf within 40 um (60 um for those that found none) whose registers
   are no more than 28 ps off it at both corners, and one still early at both
-  corners is clocked through a BUFx6f of its own. Then come slew repair with
+  corners is clocked through a BUFx6f of its own. Each partition's scan inputs
+  and outputs then get a BUFx4f of the tile's 1 um below the pin, as the
+  partition's constraints assume a BUFx4 driving each input and 2 fF on each
+  output. The partition's scan-out buffer stands at its chain's last flop, so
+  without them the shift links reached the next partition's scan-in buffers
+  with up to 554 ps of slew at SS in flat timing, which the views do not show.
+  Then come slew repair with
   ``scan_mode`` freed from case analysis (the flow's constraints hold it at 0,
   so no repair sees its port net otherwise), setup repair with a 4 ps margin
   and hold repair with a 6 ps margin. The partitions' views carry their own

@@ -230,6 +230,92 @@ in ``tile_r6``, so the port-register skew and the hold on the fabric inputs
 still miss: the tree must be built against the wires that routing gives it.
 ``tile_r7`` was not signed off.
 
+Slow inner nets of ``tile_r7``
+------------------------------
+
+On ``tile_r7``'s routed base, 562 of the 667 clock buffer inputs read within
+70 ps on the placement's wires, and their routed slew came -17 to +37 ps off
+that. The rest were nets the clock stage had loaded after it cut its slow nets.
+The leaf balancing had fed 23 more leaves from ``clknet_4_10_0_core_clk_regs``
+(one BUFx24, 42 loads over 54 x 49 um), which read 169 ps at its loads on the
+placement's wires and 312 ps once routed (7.8 kOhm over 238 um of M4 and M5),
+and its leaves came 60 ps later than balanced. The routed wire of that net had
+about the Steiner estimate's length and capacitance. A resistance estimate
+fitted to all clock nets (33 ohm/um) moved the routed-against-estimated spread
+of the register arrivals from 19.2 to 20.3 ps (standard deviation), so the fault
+lies in the loaded nets and not in the per-um figures.
+
+Build ``tile_r8``
+-----------------
+
+The clock stage of ``tile_r8`` (flow ``796a27e``) feeds a leaf again only from
+a net whose loads stay within 70 ps at SS, unless they already read more, and
+cuts a tree net over 70 ps again after each round of leaf cuts. The leaf
+balancing refused 65 trials and fed 76 leaves again (101 in ``tile_r7``). Run
+with the make targets at 8 threads, from the same placement::
+
+   corner slow, placement parasitics of 4_cts
+   port registers 823 against the mean 538.3 ps of 4889 core_clk registers: earliest -52.7, latest +41.0, 61 over 44.4 ps
+   register clock pins 4944: slew at most 98.4 ps, 3 over 60.0 ps; leaf buffer inputs 459: slew at most 88.0 ps
+   timing 5_1_grt: slow  setup WNS      0.0 ps  TNS        0.0 ps  hold WNS     23.2 ps  TNS        0.0 ps
+   timing 5_1_grt: fast  setup WNS    205.0 ps  TNS        0.0 ps  hold WNS      7.0 ps  TNS        0.0 ps
+
+Global route had no overflow. The routed base read on its extraction::
+
+   corner slow: port registers 823 against the mean 525.0 ps of 4889 core_clk registers: earliest -53.5, latest +60.5, 241 over 44.4 ps
+   register clock pins 4944: slew at most 78.0 ps, 3 over 60.0 ps; leaf buffer inputs 459: slew at most 100.6 ps
+   corner fast: port registers 823 against the mean 303.6 ps of 4889 core_clk registers: earliest -32.7, latest +56.6, 176 over 44.4 ps
+   timing eco_before: slow  setup WNS    -34.8 ps  TNS     -185.2 ps  hold WNS     14.9 ps  TNS        0.0 ps
+   timing eco_before: fast  setup WNS    163.8 ps  TNS        0.0 ps  hold WNS     -3.7 ps  TNS      -16.7 ps
+
+The most slew at a leaf buffer's input is now 100.6 ps routed against 88.0 ps at
+the clock stage (312.2 against 169.4 in ``tile_r7``), and the hold buffers fell
+to 2,599. The spine registers, whose branches run up the
+narrow channels, came 30 ps later once routed than at the clock stage (lane 0's
++22.8 to +52.7 ps against its partition's port registers at SS), and the port
+registers spread wider at SS than in ``tile_r7``. Those are left to the
+closure ECO's port-register moves on the extraction.
+
+View check
+----------
+
+The view check was run on ``tile_r7``'s routed base, read from a folder of its
+own, to find what the 3,580 differences of ``tile_r6`` are made of. It failed
+with 3,583 pin checks over 2 ps, in three groups:
+
+- 3,328 checks on the partition pins other than scan. The views are written
+  with an ideal edge at the partition's ``core_clk`` pin, and their arcs have
+  no clock-slew index, while in the tile the four clock pins see 43.5 to
+  70.6 ps of slew at SS and the partition's own clock wire adds to it. Every
+  clock-to-output arc of the view reads early and every input check late: at
+  SS inputs read -5 to -20 ps in setup and +10 to +26 ps in hold against the
+  netlist, outputs the reverse, about half of that at FF, constant within a
+  partition and following its clock-pin slew. The partition timed alone with
+  43.5, 55.1 and 70.6 ps at its clock port predicts each partition's offset to
+  within 3 ps.
+- 255 checks on the shift links between partitions and to the tile's scan
+  ports. The views' scan-in checks are scalars taken at 17 ps of input slew,
+  and their scan-out arcs are the BUFx2's own tables, with the partition's
+  wire from the chain's last flop to the pin (5.76 kOhm, 21.6 fF) left out.
+  In flat timing the link from ``u_lane1/scan_out[4]`` reached
+  ``u_lane2/scan_in_4_buffer/A`` with 554 ps of slew, against the 320 ps limit,
+  and its setup differed by 127 ps.
+- 4 setup checks on which the netlist side took a pin's own slack. That slack
+  carried the clock reconvergence credit of another path to the same register
+  (38.1 ps on ``u_lane2/res_credit``).
+
+The check now takes the worst path through each pin by path search on both
+sides, which ends the third group and the output-side weakness (every output
+driver of the partition feeds only its port), and its broken-view input links
+its files by real path, so that ``--break view`` fails on the broken views and
+not on missing files. Flat timing now counts pins over their slew limit across
+both levels, which it did not before: on ``tile_r7``'s base it failed with 74
+pins at SS, ``scan_mode``'s port net and the shift links into the partitions
+the worst. The closure ECO buffers each partition scan pin (plan, Closure ECO
+at the tile). The first group needs the partition's views written with the
+tile's clock-pin slew, and so a new partition build and tile layout, which
+were not made. The view check fails on it.
+
 Not run
 -------
 

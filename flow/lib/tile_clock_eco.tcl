@@ -339,6 +339,89 @@ namespace eval clock_eco {
     return $changed
   }
 
+  # A leaf whose port registers are still late by more than tolerance ps in
+  # every corner is fed again from a tree net of buffers alone, driven within
+  # reach um of the leaf buffer, whose extracted arrivals bring those registers
+  # within good ps of the target; the net's loads must read slew_limit ps at
+  # most. The new branch's wire is not yet extracted and is not counted.
+  # Returns the names of the leaf nets, whose arrivals are then predicted only.
+  proc refeed_late_leaves {port_name registers target tolerance good reach slew_limit stale} {
+    set block [ord::get_db_block]
+    set corners [dict keys $target]
+    set late {}
+    dict for {name pin} $registers {
+      set net [[[$block findInst $name] findITerm [get_property $pin lib_pin_name]] getNet]
+      if {[$net getName] in $stale} continue
+      set arrivals [tile_clock::corner_arrivals $pin]
+      set misses [lmap corner $corners {expr {[dict get $arrivals $corner] - [dict get $target $corner]}}]
+      if {[tcl::mathfunc::min {*}$misses] > $tolerance} {
+        dict lappend late [$net getName] $pin
+      }
+    }
+
+    set inner {}
+    foreach candidate [tile_clock::feeds $port_name $corners] {
+      lassign $candidate net arrivals driver
+      if {$driver eq "" || [$net getName] in $stale} continue
+      set buffers_only 1
+      foreach iterm [tile_clock::input_iterms $net] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set buffers_only 0
+        }
+      }
+      if {$buffers_only} {
+        lappend inner $candidate
+      }
+    }
+
+    set changed {}
+    dict for {name pins} $late {
+      set net [$block findNet $name]
+      set leaf ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set leaf [$iterm getInst]
+        }
+      }
+      if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
+      set input [$leaf findITerm A]
+      set feed [$input getNet]
+      set current [tile_clock::net_arrivals $feed $corners]
+      set reached [tile_clock::mean_arrivals $pins]
+      set misses [dict map {corner value} $reached {expr {$value - [dict get $target $corner]}}]
+      set worst [tcl::mathfunc::max {*}[lmap miss [dict values $misses] {expr {abs($miss)}}]]
+      set below [tile_clock::below_nets $net]
+      lassign [$leaf getLocation] x y
+      set best [list $worst ""]
+      foreach candidate $inner {
+        lassign $candidate other arrivals driver
+        if {$other eq $feed || [dict exists $below $other]} continue
+        lassign [$driver getLocation] other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) > [ord::microns_to_dbu $reach]} continue
+        set predicted 0.0
+        foreach corner $corners {
+          set step [expr {[dict get $arrivals $corner] - [dict get $current $corner]}]
+          set predicted [expr {max($predicted, abs([dict get $misses $corner] + $step))}]
+        }
+        if {$predicted < [lindex $best 0] && [load_slew [tile_clock::input_iterms $other]] <= $slew_limit} {
+          set best [list $predicted $other]
+        }
+      }
+      lassign $best kept other
+      set text [lmap corner $corners {format "%s %+.1f" $corner [dict get $misses $corner]}]
+      if {$other eq "" || $kept > $good || $kept > $worst - 5.0} {
+        puts "clock_eco: leaf [$leaf getName] ([llength $pins] late port registers, [join $text {, }] ps) has no earlier feed within $reach um"
+        continue
+      }
+      $input disconnect
+      $input connect $other
+      lappend changed $name
+      puts [format "clock_eco: leaf %s (%d late port registers, %s ps) from %s to %s, predicted %.1f" \
+        [$leaf getName] [llength $pins] [join $text {, }] [$feed getName] [$other getName] $kept]
+    }
+    return $changed
+  }
+
   # mean clock arrival of every register below port_name, in each corner
   proc register_mean {port_name} {
     set block [ord::get_db_block]

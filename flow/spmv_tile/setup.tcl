@@ -98,6 +98,13 @@ namespace eval tile {
   # early is clocked through a clock_delay_buffer.
   variable eco_port_tolerance 36.0
   variable eco_port_good 28.0
+  # a late leaf is fed again only from a net whose loads read this much slew
+  # at most once routed (ps, SS)
+  variable eco_feed_slew 80.0
+  # the tile's buffer beside each partition scan output, and its distance
+  # below the partition's south edge in um
+  variable scan_link_buffer BUFx4f_ASAP7_75t_R
+  variable scan_link_gap 1.0
   # slew repair of the ECO's timing round, in percent of the limit
   variable eco_slew_margin 20
   # Last round: a spine net over this slew (ps, slow corner; the limit is
