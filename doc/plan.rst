@@ -300,10 +300,17 @@ extraction of the routed database, made in a session of its own:
   cells are free for hold repair alone, and every round bars the platform's
   unused cells after loading its database, which the flow's own stages do for
   themselves.
-- Last round (``flow/spmv_tile/eco_touch.tcl``). On the timing round's routed
+- Last round (``flow/spmv_tile/eco_touch.tcl``), run twice. On the routed
   database and its extraction: a spine wire over 305 ps of slew at SS gets its
-  driver's lower-threshold twin, and setup and hold are repaired to 3 ps under
-  the same hold rules.
+  driver's lower-threshold twin. The timing round's new feeds, leaf cuts and
+  moves were placed before their wires existed, so the clock steps of the timing
+  round run again, a leaf being fed again when its port registers are late at
+  both corners and more than 36 ps late at one. Then come slew repair, since
+  the timing round's new nets had no extracted wires when it repaired slew (a
+  shift-link buffer read 330 ps at its input once routed), and setup and hold
+  repair to 3 ps under the same hold rules. A database that misses nothing
+  (setup, hold, spine slew, 56 ps of clock-pin slew at SS and 36 ps of
+  port-register skew) passes through unchanged.
 
 In each round only new and resized cells are legalized, every unchanged cell
 locked, and only the nets whose pins changed or moved, the nets of the cells

@@ -339,13 +339,13 @@ namespace eval clock_eco {
     return $changed
   }
 
-  # A leaf whose port registers are still late by more than tolerance ps in
-  # every corner is fed again from a tree net of buffers alone, driven within
+  # A leaf whose port registers are late by more than floor ps in every corner
+  # and by more than tolerance ps in one is fed again from a tree net of buffers alone, driven within
   # reach um of the leaf buffer, whose extracted arrivals bring those registers
   # within good ps of the target; the net's loads must read slew_limit ps at
   # most. The new branch's wire is not yet extracted and is not counted.
   # Returns the names of the leaf nets, whose arrivals are then predicted only.
-  proc refeed_late_leaves {port_name registers target tolerance good reach slew_limit stale} {
+  proc refeed_late_leaves {port_name registers target floor tolerance good reach slew_limit stale} {
     set block [ord::get_db_block]
     set corners [dict keys $target]
     set late {}
@@ -354,7 +354,7 @@ namespace eval clock_eco {
       if {[$net getName] in $stale} continue
       set arrivals [tile_clock::corner_arrivals $pin]
       set misses [lmap corner $corners {expr {[dict get $arrivals $corner] - [dict get $target $corner]}}]
-      if {[tcl::mathfunc::min {*}$misses] > $tolerance} {
+      if {[tcl::mathfunc::min {*}$misses] > $floor && [tcl::mathfunc::max {*}$misses] > $tolerance} {
         dict lappend late [$net getName] $pin
       }
     }

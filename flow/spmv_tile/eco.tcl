@@ -15,9 +15,9 @@ set registers [clock_eco::port_registers core_clk $::tile::port_patterns]
 # packer's slot registers stood 42 to 60 ps late on leaves fed from one slow
 # dealer-branch net, with no leaf within 60 um to move them to.
 set fed [clock_eco::refeed_late_leaves core_clk $registers $target $::tile::eco_port_tolerance \
-  $::tile::eco_port_good $::tile::clock_reach $::tile::eco_feed_slew {}]
+  $::tile::eco_port_tolerance $::tile::eco_port_good $::tile::clock_reach $::tile::eco_feed_slew {}]
 lappend fed {*}[clock_eco::refeed_late_leaves core_clk $registers $target $::tile::eco_port_tolerance \
-  $::tile::eco_port_good [expr {1.5 * $::tile::clock_reach}] $::tile::eco_feed_slew $fed]
+  $::tile::eco_port_tolerance $::tile::eco_port_good [expr {1.5 * $::tile::clock_reach}] $::tile::eco_feed_slew $fed]
 
 # Leaves whose registers see more than eco_sink_slew once routed are cut
 # before any register moves. The clock stage's port-register moves, which come

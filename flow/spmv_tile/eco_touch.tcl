@@ -24,8 +24,29 @@ foreach net [$block getNets] {
 set worst_spine_slew [tcl::mathfunc::max 0.0 {*}$spine_slews]
 set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "eco: setup %.1f ps, hold %.1f ps, worst spine slew %.1f ps" $worst_setup $worst_hold $worst_spine_slew]
-if {$worst_setup >= 0 && $worst_hold >= 0 && $worst_spine_slew <= $::tile::eco_touch_slew} {
+
+# clock-pin slew and port-register skew once routed
+set target [clock_eco::register_mean core_clk]
+set registers [clock_eco::port_registers core_clk $::tile::port_patterns]
+set worst_clock_slew 0.0
+foreach pin [tile_clock::sink_pins [[$block findBTerm core_clk] getNet]] {
+  foreach transition {rise fall} {
+    set slew [get_property $pin slew_max_$transition]
+    if {$slew ne "" && $slew > $worst_clock_slew} {
+      set worst_clock_slew $slew
+    }
+  }
+}
+set worst_skew 0.0
+dict for {name pin} $registers {
+  dict for {corner arrival} [tile_clock::corner_arrivals $pin] {
+    set worst_skew [expr {max($worst_skew, abs($arrival - [dict get $target $corner]))}]
+  }
+}
+puts [format "eco: setup %.1f ps, hold %.1f ps, worst spine slew %.1f ps, clock-pin slew %.1f ps, port-register skew %.1f ps" \
+  $worst_setup $worst_hold $worst_spine_slew $worst_clock_slew $worst_skew]
+if {$worst_setup >= 0 && $worst_hold >= 0 && $worst_spine_slew <= $::tile::eco_touch_slew
+    && $worst_clock_slew <= $::tile::eco_sink_slew && $worst_skew <= $::tile::eco_port_tolerance} {
   puts "eco: nothing to mend"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -55,12 +76,31 @@ foreach net [$block getNets] {
     puts [format "eco: %s at %.1f ps, driver %s has no faster twin" [$net getName] $slew $master]
     continue
   }
+  # the spine repeaters are barred from repair, and the twin keeps their slot
+  set held [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
   $driver swapMaster $faster_master
+  $driver setDoNotTouch $held
   incr swapped
   puts [format "eco: %s at %.1f ps, driver %s now %s" [$net getName] $slew [$driver getName] $faster]
 }
 puts "eco: $swapped spine drivers swapped"
 
+# The timing round's leaf cuts, moves and new feeds were placed before their
+# wires existed. Leaves and port registers that still miss once routed are
+# mended as in the timing round, a late leaf being fed again when it is late
+# at both corners and by more than eco_port_tolerance at one.
+set fed [clock_eco::refeed_late_leaves core_clk $registers $target 0.0 $::tile::eco_port_tolerance \
+  $::tile::eco_port_good $::tile::clock_reach $::tile::eco_feed_slew {}]
+set split [clock_eco::split_slow_nets core_clk $::tile::eco_sink_slew $::tile::eco_sink_group]
+set moved [clock_eco::move_port_registers $registers $target $::tile::eco_port_tolerance \
+  $::tile::eco_port_good $::tile::clock_reach $::tile::leaf_capacity [concat $fed $split]]
+clock_eco::delay_early_registers $registers $target $::tile::eco_port_tolerance $::tile::clock_delay_buffer \
+  [concat $fed $split $moved]
+
+# The timing round's new nets had no extracted wires when it repaired slew: a
+# shift-link buffer at the first partition then read 330 ps at its input.
+repair_design -slew_margin $::tile::eco_slew_margin -verbose
 repair_timing -setup -setup_margin $::tile::eco_touch_margin -verbose
 set eco_hold_margin $::tile::eco_touch_margin
 set eco_hold_prefix eco_touch_hold
