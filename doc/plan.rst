@@ -266,10 +266,11 @@ placement parasitics and on the final base run on its extraction.
 Closure ECO at the tile
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock stage already bounds the clock-pin slew and the port-register skew
-(section Clock trees), so the last misses of the routed tile are repaired on its
-routed database by ``make tile-eco`` in one timing round, timed on the
-extraction of the routed database, made in a session of its own:
+The clock stage bounds the clock-pin slew and the port-register skew on the
+placement's wires (section Clock trees). The last misses of the routed tile, the
+clock's among them, are repaired on its routed database by ``make tile-eco``,
+each round timed on the extraction of the database it starts from, made in a
+session of its own:
 
 - Timing round (``flow/spmv_tile/eco.tcl``). A leaf whose port registers are
   more than 36 ps late at both corners once routed is first fed again from a
@@ -300,7 +301,7 @@ extraction of the routed database, made in a session of its own:
   cells are free for hold repair alone, and every round bars the platform's
   unused cells after loading its database, which the flow's own stages do for
   themselves.
-- Last round (``flow/spmv_tile/eco_touch.tcl``), run twice. On the routed
+- Last round (``flow/spmv_tile/eco_touch.tcl``), run three times. On the routed
   database and its extraction: a spine wire over 305 ps of slew at SS gets its
   driver's lower-threshold twin. The timing round's new feeds, leaf cuts and
   moves were placed before their wires existed, so the clock steps of the timing
@@ -308,7 +309,10 @@ extraction of the routed database, made in a session of its own:
   both corners and more than 36 ps late at one. Then come slew repair, since
   the timing round's new nets had no extracted wires when it repaired slew (a
   shift-link buffer read 330 ps at its input once routed), and setup and hold
-  repair to 3 ps under the same hold rules. A database that misses nothing
+  repair to 3 ps under the same hold rules. Each of these repairs is timed
+  without wires on the nets that it makes, and on ``tile_r8`` setup read 20
+  to 70 ps worse once they were routed, so the third pass only cuts slow
+  leaves, sizes cells for setup without new buffers and repairs hold. A database that misses nothing
   (setup, hold, spine slew, 56 ps of clock-pin slew at SS and 36 ps of
   port-register skew) passes through unchanged.
 

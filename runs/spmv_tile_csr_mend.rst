@@ -276,6 +276,40 @@ narrow channels, came 30 ps later once routed than at the clock stage (lane 0's
 registers spread wider at SS than in ``tile_r7``. Those are left to the
 closure ECO's port-register moves on the extraction.
 
+Closure ECO of ``tile_r8``
+--------------------------
+
+The timing round at first cut the slow leaves and moved port registers, as
+before. It left 129 of the packer's slot registers 42 to 60 ps late at both
+corners with no leaf within 60 um to move them to: their 17 leaves all hung
+on one slow net of the dealer branch (``net3905``). The round now feeds such a
+leaf again first, from a net of buffers alone within 40 um (then 60 um) whose
+extracted arrival brings its port registers within 28 ps of the mean. All 17
+were fed again, with predicted misses of 5.8 to 27.8 ps. The round then put a
+BUFx4f beside each of the 64 partition scan pins. Its own timing after
+routing, and the tile clock report on its extraction::
+
+   timing eco_after: slow  setup WNS    -45.7 ps  TNS     -156.2 ps  hold WNS     14.3 ps  TNS        0.0 ps
+   timing eco_after: fast  setup WNS    154.4 ps  TNS        0.0 ps  hold WNS    -13.8 ps  TNS     -187.1 ps
+   corner slow: port registers 823 against the mean 525.1 ps of 4889 core_clk registers: earliest -35.3, latest +39.4, 0 over 44.4 ps
+   register clock pins 4944: slew at most 74.4 ps, 38 over 60.0 ps; leaf buffer inputs 456: slew at most 109.6 ps
+   corner fast: port registers 823 against the mean 304.2 ps of 4889 core_clk registers: earliest -20.1, latest +45.2, 8 over 44.4 ps
+
+The worst setup path ran from ``u_spine1/lane_grp_data[24]``, clocked 62 ps
+after the mean, to ``scan_out[0]``, and the next two from ``scan_in[0]`` and
+``scan_in[2]`` through the new buffers at ``u_lane0``, whose inputs read 324
+and 330 ps of slew: the round repaired slew before those nets had wires. The
+38 slow clock pins were on the clock stage's delay buffers for early port
+registers, with 21 to 24 registers each. The first pass of the last round
+stopped on swapping a spine repeater, which the flow bars from repair
+(ODB-0368). The last round now lifts that bar for the swap, runs the timing
+round's clock steps again on its extraction, with a late leaf fed again when
+it is late at both corners and more than 36 ps late at one, and repairs slew
+before setup and hold. It ran from the timing round's saved database, so the
+timing round was not run again. Its first pass fed 2 leaves again, cut 7 slow
+leaves, moved 52 port registers and repaired setup to +3.0 ps and hold to
++3.4 ps before routing.
+
 View check
 ----------
 

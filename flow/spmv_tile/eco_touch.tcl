@@ -86,22 +86,34 @@ foreach net [$block getNets] {
 }
 puts "eco: $swapped spine drivers swapped"
 
+# Every repair here is timed without wires on the nets that it makes, and
+# setup read 20 to 70 ps worse once they were routed. The last pass
+# (TILE_ECO_TOUCH_SIZING=1) therefore only cuts slow leaves, sizes cells for
+# setup and repairs hold.
+set sizing [expr {[info exists ::env(TILE_ECO_TOUCH_SIZING)] && $::env(TILE_ECO_TOUCH_SIZING) eq "1"}]
+
 # The timing round's leaf cuts, moves and new feeds were placed before their
 # wires existed. Leaves and port registers that still miss once routed are
 # mended as in the timing round, a late leaf being fed again when it is late
 # at both corners and by more than eco_port_tolerance at one.
-set fed [clock_eco::refeed_late_leaves core_clk $registers $target 0.0 $::tile::eco_port_tolerance \
-  $::tile::eco_port_good $::tile::clock_reach $::tile::eco_feed_slew {}]
-set split [clock_eco::split_slow_nets core_clk $::tile::eco_sink_slew $::tile::eco_sink_group]
-set moved [clock_eco::move_port_registers $registers $target $::tile::eco_port_tolerance \
-  $::tile::eco_port_good $::tile::clock_reach $::tile::leaf_capacity [concat $fed $split]]
-clock_eco::delay_early_registers $registers $target $::tile::eco_port_tolerance $::tile::clock_delay_buffer \
-  [concat $fed $split $moved]
+if {$sizing} {
+  clock_eco::split_slow_nets core_clk $::tile::eco_sink_slew $::tile::eco_sink_group
+  repair_timing -setup -setup_margin $::tile::eco_touch_margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+} else {
+  set fed [clock_eco::refeed_late_leaves core_clk $registers $target 0.0 $::tile::eco_port_tolerance \
+    $::tile::eco_port_good $::tile::clock_reach $::tile::eco_feed_slew {}]
+  set split [clock_eco::split_slow_nets core_clk $::tile::eco_sink_slew $::tile::eco_sink_group]
+  set moved [clock_eco::move_port_registers $registers $target $::tile::eco_port_tolerance \
+    $::tile::eco_port_good $::tile::clock_reach $::tile::leaf_capacity [concat $fed $split]]
+  clock_eco::delay_early_registers $registers $target $::tile::eco_port_tolerance $::tile::clock_delay_buffer \
+    [concat $fed $split $moved]
 
-# The timing round's new nets had no extracted wires when it repaired slew: a
-# shift-link buffer at the first partition then read 330 ps at its input.
-repair_design -slew_margin $::tile::eco_slew_margin -verbose
-repair_timing -setup -setup_margin $::tile::eco_touch_margin -verbose
+  # The timing round's new nets had no extracted wires when it repaired slew: a
+  # shift-link buffer at the first partition then read 330 ps at its input.
+  repair_design -slew_margin $::tile::eco_slew_margin -verbose
+  repair_timing -setup -setup_margin $::tile::eco_touch_margin -verbose
+}
 set eco_hold_margin $::tile::eco_touch_margin
 set eco_hold_prefix eco_touch_hold
 set eco_label eco_touch
