@@ -60,5 +60,7 @@ tile-lane-eco:
 	rm -rf $(TILE_LANE_ECO_RESULTS) $(TILE_LANE_ECO_REPORTS) $(TILE_WORK)/logs/asap7/spmv_tile/$(TILE_LANE_ECO_VARIANT)
 	mkdir -p $(TILE_LANE_ECO_RESULTS)
 	cp $(TILE_ECO_RESULTS)/5_route.odb $(TILE_ECO_RESULTS)/5_route.sdc $(TILE_LANE_ECO_RESULTS)/
+	mkdir -p $(TILE_LANE_ECO_REPORTS)
+	cp $(TILE_WORK)/reports/asap7/spmv_tile/base/tile_spine.txt $(TILE_LANE_ECO_REPORTS)/
 	$(MAKE) --no-print-directory -f flow/tile.mk tile-final TILE_LANE_VIEWS=$(LANE_ECO_RESULTS) \
 		TILE_ORFS_VARIANT=$(TILE_LANE_ECO_VARIANT)

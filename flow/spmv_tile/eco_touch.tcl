@@ -87,10 +87,11 @@ foreach net [$block getNets] {
 puts "eco: $swapped spine drivers swapped"
 
 # Every repair here is timed without wires on the nets that it makes, and
-# setup read 20 to 70 ps worse once they were routed. The last pass
-# (TILE_ECO_TOUCH_SIZING=1) therefore only cuts slow leaves, sizes cells for
-# setup and repairs hold.
-set sizing [expr {[info exists ::env(TILE_ECO_TOUCH_SIZING)] && $::env(TILE_ECO_TOUCH_SIZING) eq "1"}]
+# setup read 20 to 70 ps worse once they were routed. The last two passes
+# (TILE_ECO_TOUCH_SIZING 1 and 2) therefore only cut slow leaves, size cells
+# for setup and repair hold, and the last one first swaps the spine repeaters
+# on failing paths and sizes with a margin for routing.
+set sizing [expr {[info exists ::env(TILE_ECO_TOUCH_SIZING)] ? $::env(TILE_ECO_TOUCH_SIZING) : 0}]
 
 # The timing round's leaf cuts, moves and new feeds were placed before their
 # wires existed. Leaves and port registers that still miss once routed are
@@ -98,7 +99,28 @@ set sizing [expr {[info exists ::env(TILE_ECO_TOUCH_SIZING)] && $::env(TILE_ECO_
 # at both corners and by more than eco_port_tolerance at one.
 if {$sizing} {
   clock_eco::split_slow_nets core_clk $::tile::eco_sink_slew $::tile::eco_sink_group
-  repair_timing -setup -setup_margin $::tile::eco_touch_margin -skip_buffering -skip_gate_cloning \
+
+  # spine repeaters on the failing setup paths take their lower-threshold twin
+  set spine_swaps 0
+  set margin $::tile::eco_touch_margin
+  if {$sizing >= 2} {
+    set margin $::tile::eco_sizing_margin
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+        if {$inst eq "NULL" || ![string match spine_repeater_* [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        set faster_master [[ord::get_db] findMaster [string map {_75t_R _75t_L} $master]]
+        if {![string match *_75t_R $master] || $faster_master eq "NULL"} continue
+        $inst setDoNotTouch 0
+        $inst swapMaster $faster_master
+        $inst setDoNotTouch 1
+        incr spine_swaps
+      }
+    }
+  }
+  puts "eco: $spine_swaps spine repeaters on failing paths swapped"
+  repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
 } else {
   set fed [clock_eco::refeed_late_leaves core_clk $registers $target 0.0 $::tile::eco_port_tolerance \

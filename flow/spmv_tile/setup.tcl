@@ -111,6 +111,9 @@ namespace eval tile {
   # 320) gets a faster driver, and setup and hold are repaired to this margin.
   variable eco_touch_slew 305.0
   variable eco_touch_margin 3
+  # setup margin of the last pass, which sizes cells only: routing a pass's
+  # changes cost 20 to 70 ps of setup
+  variable eco_sizing_margin 20
   # Nets of cells within this many um beside a changed cell are routed again,
   # since the timing round's 280 changed cells would otherwise reroute 2,600
   # nets.
