@@ -310,6 +310,46 @@ timing round was not run again. Its first pass fed 2 leaves again, cut 7 slow
 leaves, moved 52 port registers and repaired setup to +3.0 ps and hold to
 +3.4 ps before routing.
 
+The last round's passes, each timed on its own extraction before its repairs
+and again once its changes were routed:
+
+.. list-table:: Last round of ``tile_r8``'s closure ECO, worst setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Pass
+     - Start
+     - Repaired, before routing
+     - Routed
+   * - 1
+     - -45.7 ps, -13.8 ps
+     - +3.0 ps, +3.4 ps
+     - -63.8 ps, -15.3 ps
+   * - 2
+     - -63.8 ps, -15.3 ps
+     - +4.4 ps, +3.2 ps
+     - -74.0 ps, -23.5 ps
+   * - 3 (sizing only)
+     - -74.0 ps, -23.5 ps
+     - +4.3 ps, +3.4 ps
+     - -21.9 ps, +2.9 ps
+
+The first two passes' slew repair strung BUFx2 cells on the wire from
+``scan_in[0]`` to the new buffer at ``u_lane0``, whose nets had no wires when
+they were timed, and setup on that path fell to -74.0 ps once routed. The
+third pass sized 8 cells and swapped 5 pins, adding no buffer for setup, which
+mended it. Its routed miss of -21.9 ps lay on the dealer-to-spine paths into
+``u_spine3``, through spine repeaters that no repair may touch (193 ps of slew at
+the spine register). After the second pass the port registers stood within
+44.4 ps at both corners (34.5 ps at SS, 43.4 ps at FF), and three clock pins
+read over 60 ps at SS (74.4 ps at most, on single-register leaves of a dealer
+clock gate and on ``u_lane0``'s clock pin), which the leaf cuts cannot mend.
+A fourth pass swaps the repeaters on failing setup paths to their
+lower-threshold twin and sizes with 20 ps of margin. ``make tile-eco`` runs the
+four passes. Here each pass ran from the database that the pass before it
+saved, with the code changes landing between passes in ways that leave the
+earlier passes' steps as they ran. ``make tile-eco`` was not run again from the
+start, so that it gives the same database is expected but not shown.
+
 View check
 ----------
 

@@ -422,6 +422,42 @@ namespace eval clock_eco {
     return $changed
   }
 
+  # The driver of each clock net whose registers see more than limit ps of
+  # clock-pin slew moves to the centre of its loads. Such a net under a clock
+  # gate, with one or two registers, is not cut by split_slow_nets, and its
+  # slew comes from the wire that the driver hangs on. Returns the nets moved.
+  proc pull_slow_drivers {limit} {
+    set moved {}
+    foreach pin [all_registers -clock_pins] {
+      set slew 0.0
+      foreach transition {rise fall} {
+        set value [get_property $pin slew_max_$transition]
+        if {$value ne "" && $value > $slew} {
+          set slew $value
+        }
+      }
+      if {$slew <= $limit} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      # a partition's clock was joined for its arrival, and stays
+      if {[[$inst getMaster] isBlock]} continue
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net eq "NULL" || [dict exists $moved [$net getName]]} continue
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      lassign [centre [tile_clock::input_iterms $net]] x y
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      dict set moved [$net getName] 1
+      puts [format "clock_eco: %s at %.1f ps, driver %s moved to its loads" [$net getName] $slew [$driver getName]]
+    }
+    return [dict keys $moved]
+  }
+
   # mean clock arrival of every register below port_name, in each corner
   proc register_mean {port_name} {
     set block [ord::get_db_block]

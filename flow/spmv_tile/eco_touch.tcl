@@ -87,10 +87,12 @@ foreach net [$block getNets] {
 puts "eco: $swapped spine drivers swapped"
 
 # Every repair here is timed without wires on the nets that it makes, and
-# setup read 20 to 70 ps worse once they were routed. The last two passes
-# (TILE_ECO_TOUCH_SIZING 1 and 2) therefore only cut slow leaves, size cells
-# for setup and repair hold, and the last one first swaps the spine repeaters
-# on failing paths and sizes with a margin for routing.
+# setup read 20 to 70 ps worse once they were routed. The last three passes
+# (TILE_ECO_TOUCH_SIZING 1 to 3) therefore only cut slow leaves, size cells
+# for setup and repair hold. The fourth and fifth first swap the spine
+# repeaters on failing paths and size with a margin for routing, and the fifth
+# also moves the drivers of slow clock leaves that cannot be cut and repairs
+# hold with the margin that flat timing across the partitions needs.
 set sizing [expr {[info exists ::env(TILE_ECO_TOUCH_SIZING)] ? $::env(TILE_ECO_TOUCH_SIZING) : 0}]
 
 # The timing round's leaf cuts, moves and new feeds were placed before their
@@ -103,6 +105,9 @@ if {$sizing} {
   # spine repeaters on the failing setup paths take their lower-threshold twin
   set spine_swaps 0
   set margin $::tile::eco_touch_margin
+  if {$sizing >= 3} {
+    clock_eco::pull_slow_drivers $::tile::eco_sink_slew
+  }
   if {$sizing >= 2} {
     set margin $::tile::eco_sizing_margin
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
@@ -136,7 +141,7 @@ if {$sizing} {
   repair_design -slew_margin $::tile::eco_slew_margin -verbose
   repair_timing -setup -setup_margin $::tile::eco_touch_margin -verbose
 }
-set eco_hold_margin $::tile::eco_touch_margin
+set eco_hold_margin [expr {$sizing >= 3 ? $::tile::eco_sizing_hold_margin : $::tile::eco_touch_margin}]
 set eco_hold_prefix eco_touch_hold
 set eco_label eco_touch
 source flow/spmv_tile/eco_hold.tcl

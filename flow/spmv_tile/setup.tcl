@@ -114,6 +114,9 @@ namespace eval tile {
   # setup margin of the last pass, which sizes cells only: routing a pass's
   # changes cost 20 to 70 ps of setup
   variable eco_sizing_margin 20
+  # hold margin of the fifth pass: the partitions' views read hold at their
+  # inputs up to 14 ps better at FF than flat timing does
+  variable eco_sizing_hold_margin 6
   # Nets of cells within this many um beside a changed cell are routed again,
   # since the timing round's 280 changed cells would otherwise reroute 2,600
   # nets.
