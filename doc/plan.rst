@@ -315,9 +315,11 @@ session of its own:
   cut slow leaves, size cells for setup without new buffers and repair hold.
   The fourth and fifth first give the spine repeaters on failing setup paths
   their lower-threshold twin and size with 20 ps of margin. The fifth also
-  moves the driver of a clock leaf whose registers see more than 56 ps to the
-  centre of its loads, for the leaves under a clock gate with one or two
-  registers that no cut can mend (74.4 ps at SS on ``tile_r8``), and repairs
+  gives each register clock pin that sees more than 56 ps a BUFx6f of its own
+  beside it, for the leaves under a clock gate with one or two registers that
+  no cut can mend (74.4 ps at SS on ``tile_r8``). Moving such a leaf's driver
+  to its loads instead stopped the incremental global route with congestion
+  (GRT-0116). The fifth pass also repairs
   hold with 6 ps of margin, since the partitions' views read hold at their
   inputs up to 14 ps better at FF than flat timing does (section Open items
   of the integration notes). A database that misses nothing

@@ -350,6 +350,22 @@ saved, with the code changes landing between passes in ways that leave the
 earlier passes' steps as they ran. ``make tile-eco`` was not run again from the
 start, so that it gives the same database is expected but not shown.
 
+Sign-off after the fourth pass (``signoff run signoff/spmv_tile.toml --record``
+on the closure variant) passed every check but two::
+
+   fail setup/func/SS: -0.002909 ns (at least 0), fab_out_ready to u_packer.g_slot[3].slot[55]$_SDFFCE_PP0P_/D; 3 of 10974 endpoints miss, by 0.004143 ns in all
+   fail slew/func/TT: 70.854 ps (at most 60), u_dealer.g_group[2].dealt[79]$_DFF_P_/CLK; 2 of 4932 pins over
+   SIGNOFF FAIL spmv_tile (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Port-register skew, electrical, drc, lvs, equiv and the rest passed. Cell area
+4,125.2 um2, 285.6 mW (estimate), wire 340,500 um. The tile on the ECO partition
+failed the same two items. Flat timing read -10.5 ps at SS and -0.5 ps at FF
+with no pin over its slew limit at either corner, and the view check 3,539
+differences, the worst 31.4 ps, on a shift link at ``u_lane3``. The two slow
+clock pins hang alone or in pairs on leaves of the dealer's clock gate, which
+the leaf cut does not reach. A fifth pass moves those leaves' drivers to their
+loads and repairs hold with 6 ps of margin.
+
 View check
 ----------
 

@@ -422,12 +422,13 @@ namespace eval clock_eco {
     return $changed
   }
 
-  # The driver of each clock net whose registers see more than limit ps of
-  # clock-pin slew moves to the centre of its loads. Such a net under a clock
-  # gate, with one or two registers, is not cut by split_slow_nets, and its
-  # slew comes from the wire that the driver hangs on. Returns the nets moved.
-  proc pull_slow_drivers {limit} {
-    set moved {}
+  # Each register clock pin that sees more than limit ps of slew gets a buffer
+  # of its own beside it, on the same wire. Such a pin under a clock gate, on a
+  # leaf of one or two registers, is not cut by split_slow_nets, and its slew
+  # comes from the wire alone. Moving the leaf's driver to it instead stopped
+  # global routing with congestion (GRT-0116). Returns the buffers' names.
+  proc buffer_slow_sinks {limit buffer_master} {
+    set added {}
     foreach pin [all_registers -clock_pins] {
       set slew 0.0
       foreach transition {rise fall} {
@@ -440,22 +441,13 @@ namespace eval clock_eco {
       set inst [sta::sta_to_db_inst [$pin instance]]
       # a partition's clock was joined for its arrival, and stays
       if {[[$inst getMaster] isBlock]} continue
-      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-      if {$net eq "NULL" || [dict exists $moved [$net getName]]} continue
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-      lassign [centre [tile_clock::input_iterms $net]] x y
-      $driver setLocation $x $y
-      $driver setPlacementStatus PLACED
-      dict set moved [$net getName] 1
-      puts [format "clock_eco: %s at %.1f ps, driver %s moved to its loads" [$net getName] $slew [$driver getName]]
+      lassign [$inst getLocation] x y
+      set name [insert_buffer -load_pins [list $pin] -buffer_cell $buffer_master \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_sink -net_name clock_sink]
+      lappend added $name
+      puts [format "clock_eco: %s at %.1f ps gets a buffer of its own" [get_full_name $pin] $slew]
     }
-    return [dict keys $moved]
+    return $added
   }
 
   # mean clock arrival of every register below port_name, in each corner

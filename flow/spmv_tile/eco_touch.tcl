@@ -106,7 +106,7 @@ if {$sizing} {
   set spine_swaps 0
   set margin $::tile::eco_touch_margin
   if {$sizing >= 3} {
-    clock_eco::pull_slow_drivers $::tile::eco_sink_slew
+    clock_eco::buffer_slow_sinks $::tile::eco_sink_slew $::tile::clock_delay_buffer
   }
   if {$sizing >= 2} {
     set margin $::tile::eco_sizing_margin
