@@ -443,7 +443,7 @@ namespace eval clock_eco {
       if {[[$inst getMaster] isBlock]} continue
       lassign [$inst getLocation] x y
       set name [insert_buffer -load_pins [list $pin] -buffer_cell $buffer_master \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_sink -net_name clock_sink]
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_sink -net_name clock_sink_net]
       lappend added $name
       puts [format "clock_eco: %s at %.1f ps gets a buffer of its own" [get_full_name $pin] $slew]
     }
