@@ -542,8 +542,8 @@ The partition, the tile after its closure ECO, the partition's late-change ECO
 and the tile on it each give SIGNOFF PASS with the release bars in release 1.0
 (``runs/release_1.0.rst``). The partition and its ECO give SIGNOFF PASS with the
 release bars on the current build too. The tile with the mended register port
-is not signed off: its last routed build misses setup, hold, port-register
-skew and clock-pin slew (``runs/spmv_tile_csr_mend.rst``). The hand-off is built
+is not signed off: after its closure ECO it misses setup by a few ps on the
+dealer-to-spine paths (``runs/spmv_tile_csr_mend.rst``). The hand-off is built
 from the ECO databases.
 
 .. list-table::
@@ -560,3 +560,10 @@ from the ECO databases.
    * - Tile parasitics at TT
      - not written, because the tile is timed at SS and FF only. The kit has one
        set of extraction rules, so every corner's SPEF is the same extraction
+   * - Partition views and clock slew
+     - the views are written with an ideal edge at ``core_clk``, while the
+       tile's partition clock pins see 43.5 to 70.6 ps of slew at SS. Every
+       clock-to-output arc then reads 5 to 26 ps early at SS and every input
+       check as much late, about half of that at FF, so the view check fails
+       and flat timing reads the partitions' outputs later than the tile's
+       sign-off does

@@ -509,3 +509,33 @@ reports' own lines, the diagnosis and the fix.
      - 0 router
      - routed: 177 port registers over 44.4 ps at SS and 235 at FF, clock-pin slew 83.6 ps at SS, leaf buffer inputs 312.2 ps; 2,824 hold buffers; not signed off
      - ``spmv_tile_csr_mend.rst``
+   * - 2026-12-27, ``736deb4``, flow ``796a27e``, build ``tile_r8``
+     - tile
+     - routed base run, before the closure ECO
+     - -34.8 (ECO's extraction)
+     - -185.2
+     - -3.7
+     - 0
+     - 0 router
+     - clock stage: leaf buffer inputs at most 88.0 ps (169.4 in ``tile_r7``); routed: 241 port registers over 44.4 ps at SS and 176 at FF, leaf buffer inputs 100.6 ps; 2,599 hold buffers
+     - ``spmv_tile_csr_mend.rst``
+   * - 2026-12-27, ``736deb4``, flow ``48d4158``, build ``tile_r8`` closure ECO, four last-round passes
+     - tile
+     - sign-off of the closure variant
+     - -2.9 (sign-off)
+     - -4.1
+     - +3.5 (sign-off)
+     - 0
+     - 0 router
+     - SIGNOFF FAIL: slack (3 endpoints), clocks (2 clock pins at 70.9 ps at TT); port-register skew within 44.4 ps; flat -10.5 / -0.5 ps; view check 3,539 differences, worst 31.4 ps
+     - ``spmv_tile_csr_mend.rst``
+   * - 2026-12-27, ``736deb4``, flow ``cbf1232``, build ``tile_r8`` closure ECO, five last-round passes
+     - tile
+     - sign-off of the closure variant (``--record``)
+     - -3.0 (sign-off)
+     - -3.0
+     - +5.6 (sign-off)
+     - 0
+     - 0 router
+     - SIGNOFF FAIL on slack alone (1 endpoint, ``digits[0]`` to a spine register); clocks, parasitics, electrical, lvs pass; layout picture ``spmv_tile_r8.png``
+     - ``spmv_tile_csr_mend.rst``

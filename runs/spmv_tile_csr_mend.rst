@@ -366,6 +366,39 @@ clock pins hang alone or in pairs on leaves of the dealer's clock gate, which
 the leaf cut does not reach. A fifth pass moves those leaves' drivers to their
 loads and repairs hold with 6 ps of margin.
 
+The fifth pass first moved the two slow leaves' drivers to their loads, and
+global routing then stopped with congestion (GRT-0116); it now gives each such
+clock pin a BUFx6f of its own beside it. Routed, it read -2.5 ps of setup at SS
+on one endpoint and +5.6 ps of hold at FF in the flow's timing. Its sign-off
+passed clocks, electrical, lvs and routing, and failed slack and parasitics::
+
+   fail setup/func/SS: -0.002463 ns (at least 0), u_dealer.g_group[2].digits[0]$_DFF_P_/QN to u_spine3/lane_grp_data[73]$_DFF_P_/D; 1 of 10974 endpoints miss, by 0.002463 ns in all
+   fail SS: 1 of 27495 loaded nets have no or partial parasitics (unrouted or open?): clock_sink7195
+
+``insert_buffer`` had given one of the two buffers and its output net the same
+name. The SPEF then reads the net's nodes as pins of the buffer, and the
+netlist declares the name twice, on which the scan-shift check's iverilog
+stopped. The nets now get a name of their own, and the fifth pass ran again
+from the fourth pass's database (flow ``cbf1232``). Routed, it read -3.0 ps of
+setup at SS and +5.6 ps of hold at FF in the flow's timing, and its sign-off
+(``--record``) failed slack alone::
+
+   fail setup/func/SS: -0.003011 ns (at least 0), u_dealer.g_group[2].digits[0]$_DFF_P_/QN to u_spine3/lane_grp_data[73]$_DFF_P_/D; 1 of 10974 endpoints miss, by 0.003011 ns in all
+
+The miss is on the path out of ``digits[0]``, whose clock the new buffer
+delays, into a spine register behind a spine repeater. Hold at FF read +5.6 ps, and
+clocks, parasitics, electrical, lvs, routing, equiv, bench, gatesim and mutants
+passed; drc had not finished when this was written. The tile on the ECO
+partition (``make tile-lane-eco``) failed slack by the same 3.0 ps. Flat timing
+read -7.2 ps at SS and -0.7 ps at FF (-0.9 ps on the ECO partition), with no
+pin over its slew limit; the scan-shift, four-state, SLVT and floorplan checks
+passed. The view check on this database was still running when this was
+written.
+
+.. figure:: spmv_tile_r8.png
+
+   ``tile_r8`` after the closure ECO (flow ``cbf1232``).
+
 View check
 ----------
 
@@ -409,6 +442,7 @@ were not made. The view check fails on it.
 Not run
 -------
 
-No closure ECO ran on the mended tile, so neither its clock-slew cut nor the
-DRT-1231 stops were seen. The tile on the ECO partition (``make tile-lane-eco``),
-its sign-off, the hand-off and a release run were not made on the mended RTL.
+``make tile-eco`` was not run again from the start on the final flow. No
+release-bar sign-off, hand-off or clean-checkout release run was made on the
+mended tile, which misses setup by 3.0 ps. The tile's rows in ``signoff.csv``
+were not rewritten, since the tile is not signed off.

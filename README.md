@@ -19,34 +19,36 @@ register port has a fault: a management reset that falls in the mgmt_clk cycle
 after `csr_req` is sampled lets the tile perform an access made of the master's
 pins after the reset fell (`runs/spmv_tile_csr_mend.rst`). This commit mends it
 in the RTL. The partition and its late-change ECO are not touched by the mend;
-rebuilt on this commit they give SIGNOFF PASS with the release bars. The tile
-is being laid out again on the mended RTL and is not signed off at this commit.
+rebuilt on this commit they give SIGNOFF PASS with the release bars. The tile is
+laid out again on the mended RTL (build `tile_r8`) and is not signed off: its
+sign-off fails only on setup, by 3.0 ps at SS on one endpoint.
 
 ## Targets
 
 Partition figures are from this commit's build, signed off with the release
 bars (`runs/spmv_tile_csr_mend.rst`); the partition and its ECO give the same
-sign-off figures as in release 1.0. Tile figures are release 1.0's where the row
-says so, since the mended tile is not yet signed off. Figures that rest on the
+sign-off figures as in release 1.0. Tile figures are from the sign-off of
+`tile_r8`'s closure variant (flow `86f0048`) with `--record`, which is not
+signed off, or release 1.0's where the row says so. Figures that rest on the
 typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile of release 1.0: setup +1.2 ps, hold +3.7 ps; mended tile (build `tile_r6`, no closure ECO): setup -26.7 ps at SS, hold -46.9 ps at FF | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | partition met; mended tile open |
+| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; mended tile `tile_r8`: setup -3.0 ps at SS on 1 endpoint, hold +5.6 ps at FF; tile of release 1.0: setup +1.2 ps, hold +3.7 ps | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | partition met; mended tile open by 3.0 ps |
 | Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes on the partition | `spmv_tile_csr_mend.rst` | met |
-| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew of release 1.0 36.4 ps at SS and 34.2 ps at FF against 44.4 ps; mended tile `tile_r6`: 72.8 ps at SS, 325 of 823 over | `release_1.0.rst`, `spmv_tile_csr_mend.rst` | met in release 1.0; mended tile open |
-| Register port delays | 2 ns | in the tile SDC; met on the release 1.0 tile | `release_1.0.rst` | met in release 1.0 |
-| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% in release 1.0 (`scripts/vt_share.py`) | own checks of the release run | met |
+| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew within 44.4 ps at SS and FF on `tile_r8` (signoff `clocks` passes; 43.4 ps at most at FF in the flow's clock report) | `spmv_tile_csr_mend.rst` | met on the mended tile |
+| Register port delays | 2 ns | in the tile SDC; met on `tile_r8` (the register port's paths pass signoff `slack`) | `spmv_tile_csr_mend.rst` | met |
+| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% on `tile_r8` (`scripts/vt_share.py`) | own checks | met |
 | Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um (`scripts/check_tile_floorplan.py`); the floorplan is unchanged | own checks of the release run | met |
 | Partition starting utilization | 53% | 52.78% | `spmv_lane_place.rst` | met (within 1 point) |
 | Outlines at freeze | partition 11,614 um2, tile 76,681 um2 | 54.864 x 211.680 um and 276.912 um square | sign-off goals of both levels | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; release 1.0 tile VDD 1.64%, VSS 1.56% (estimates, specified SRAM powers) | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; `tile_r8` passes signoff `ir` (estimates, specified SRAM powers) | `spmv_tile_csr_mend.rst` | met |
 | Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.630 (10.09 a cycle on 16 multipliers, groups formed as drawn; 0.622 and 0.628 on two more seeds), estimate | `spmv_tile_rate.rst`, tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
-| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,741 top at synthesis in release 1.0 | `release_1.0.rst` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); mended tile not yet signed off | `spmv_tile_csr_mend.rst` | partition met; tile open |
-| Flat timing across both levels | clean at SS and FF | release 1.0: setup +4.3 ps, hold +3.7 ps; mended tile `tile_r6`: setup -29.7 ps at SS, hold -40.9 ps at FF | `release_1.0.rst` | open on the mended tile |
-| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition not yet rebuilt on the mended RTL | `spmv_lane_eco.rst`, `spmv_tile_csr_mend.rst` | partition met; tile open |
+| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,627 top at synthesis on the mended RTL | `spmv_tile_csr_mend.rst` | recorded; nothing padded or cut |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); mended tile `tile_r8` SIGNOFF FAIL (slack, by 3.0 ps on one endpoint) | `spmv_tile_csr_mend.rst` | partition met; tile open |
+| Flat timing across both levels | clean at SS and FF | mended tile `tile_r8`: setup -7.2 ps at SS, hold -0.7 ps at FF, no pin over its slew limit; release 1.0: setup +4.3 ps, hold +3.7 ps | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | open on the mended tile |
+| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition built (`make tile-lane-eco`) and failing sign-off slack by the same 3.0 ps, with flat timing -7.2 ps at SS and -0.9 ps at FF | `spmv_lane_eco.rst`, `spmv_tile_csr_mend.rst` | partition met; tile open |
 
 ## Status
 
@@ -65,47 +67,50 @@ typical-only SRAM views are estimates.
   figures were recorded, since the tile bench's workload changed
   (`runs/spmv_tile_rate.rst`).
 - Tile: laid out again from synthesis on the mended RTL and the partition of
-  release 1.0. Build `tile_r6` (flow `abd297d`) routed with 0 violations, and
-  its sign-off passes equiv, rtl, bench, crossings, lvs, routing, gatesim and ir
-  on the mended netlist, but fails slack (-26.7 ps setup at SS, -46.9 ps hold at
-  FF), clocks (port-register skew 72.8 ps at SS, clock-pin slew 131.7 ps at TT)
-  and electrical (`scan_mode`'s unbuffered port net, which only the closure ECO
-  repairs). The routed clock tree is far slower than the clock stage's estimate
-  (`runs/spmv_tile_csr_mend.rst`). The clock stage at this commit drives each
-  partition's clock through two buffers: build `tile_r7`, routed at 6 threads,
-  reads clock-pin slew 83.6 ps at SS (170.7 in `tile_r6`), 177 port registers
-  over 44.4 ps at SS (335) and 2,824 hold buffers (3,772), and was not signed
-  off.
+  release 1.0, as build `tile_r8`. Its clock stage keeps every tree net within
+  70 ps at its loads, so that the routed tree matches the one it balanced
+  (leaf buffer inputs 100.6 ps routed, against 312 ps in `tile_r7`). The
+  closure ECO feeds late port-register leaves again, buffers each partition
+  scan pin, and ends in five passes of a last round, the last three sizing
+  cells only. Sign-off of the closure variant (`--record`) passes clocks
+  (port-register skew and clock-pin slew), electrical, drc, lvs, equiv,
+  parasitics, bench and the rest, and fails slack: -3.0 ps at SS from
+  `u_dealer.g_group[2].digits[0]`, whose clock the fifth pass buffered, to a
+  spine register (`runs/spmv_tile_csr_mend.rst`).
 - `make handoff` writes the hand-off views from the ECO databases
-  (doc/integration.rst); the tile SDC that stands alone has not been written
-  for the mended tile.
+  (doc/integration.rst); it was not run on the mended tile, whose tile SDC
+  step has not run. The partition's SDC step ran and stands alone.
 
 ### Open
 
-- The mended tile is not signed off, so the tile figures that meet the targets
-  are release 1.0's, whose register port has the fault. The routed clock tree must
-  be built on the wires that routing gives it (the tree's nets went largely to
-  M3 and M4, against the M5 resistance that the clock stage estimates with);
-  then the closure ECO, the tile on the ECO partition, flat timing, the view
-  check, `make handoff` and a release run follow.
+- The mended tile is not signed off, so the release is still release 1.0,
+  whose register port has the fault. Left: the 3.0 ps setup miss, then the
+  tile on the ECO partition, `make handoff` and a release run.
+- The view check fails: 3,539 pin checks over 2 ps after the fourth pass, the
+  worst 31.4 ps. The partition's views are written with an ideal clock edge,
+  while the tile's four partition clock pins see 43.5 to 70.6 ps of slew at SS,
+  which moves every arc by 5 to 26 ps at SS, following the pin's slew. Views
+  written with the tile's clock slew need a new partition build and tile
+  layout.
+- Flat timing on the mended tile fails (-7.2 ps at SS, -0.7 ps at FF), partly for the same
+  reason: the views read the partitions' outputs early.
+- The closure ECO's passes ran one after another from each pass's saved
+  database while their code landed; `make tile-eco` was not run again from the
+  start, so that it gives the same database is expected and not shown.
 - The closure ECO of release 1.0 (its clock round `flow/spmv_tile/eco_clock.tcl`,
   kept in the tree outside the build, and its timing round with the extra derate
   at the partitions' clock pins) runs at `da520c1`. The partition's
   hold-recovery flow (leaf-ordered chains, delay cells, far leaves moved), which
   had no signed-off build (`runs/spmv_lane_hold.rst`), runs at `ed2a17c`.
-- On the routed base of `tile_r6`, flat timing fails (-29.7 ps at SS, -40.9 ps
-  at FF) and the view check fails (3,580 pin checks over 2 ps, worst 99.7 ps
-  on the scan paths between partitions). On outputs the check's netlist side
-  also counts paths from the driver into the partition's own logic, so part of
-  that may be the check's own.
 - The kit's SRAM views have no layout (the GDS holds the 48 macros as empty
   cells) and a typical corner only, so every path through a macro, the power and
   the IR drop are estimates.
-- Weaknesses: the slow inner clock net of the dealer branch and the clock
-  repeater chains remain; the ECO's detailed routing reruns whole-die passes
-  even for a few nets; the ECO rounds repeat exactly only at 8 threads;
-  `sts_row_done` of the partitions is unread at the top and `csr_ack` is one AND
-  gate after its register.
+- Weaknesses: the ECO's repairs are timed without wires on the nets that they
+  make, and lost 20 to 70 ps of setup once routed; the slow inner clock net of
+  the dealer branch and the clock repeater chains remain; the ECO's detailed
+  routing reruns whole-die passes even for a few nets; the ECO rounds repeat
+  exactly only at 8 threads; `sts_row_done` of the partitions is unread at the
+  top and `csr_ack` is one AND gate after its register.
 
 ## Layout of the repository
 
@@ -163,7 +168,7 @@ and ends with a line `ci: N passed, N failed`.
 | `make lane-cts lane-route lane-final lane-abstract` | partition clock tree, routing, GDS and abstract views |
 | `make tile-synth tile-floorplan tile-place` | top flow through placement, with the partition's abstract |
 | `make tile-cts tile-grt tile-route tile-final` | top clock tree, global and detailed routing, GDS with the partition merged |
-| `make tile-eco` | the closure ECO of the routed top, a timing round and a last round each on its own extraction, in flow variant `closure` (the tile that sign-off reads) |
+| `make tile-eco` | the closure ECO of the routed top, a timing round and five passes of a last round, each on its own extraction, in flow variant `closure` (the tile that sign-off reads) |
 | `make eco-rtl lane-eco` | patched RTL and benches in `build/eco`, and the partition ECO in flow variant `eco` |
 | `make tile-lane-eco` | the closure tile through fill, final report and GDS with the ECO partition's views, in flow variant `eco` |
 | `make handoff` | hand-off views in `build/handoff` |
