@@ -388,12 +388,17 @@ setup at SS and +5.6 ps of hold at FF in the flow's timing, and its sign-off
 The miss is on the path out of ``digits[0]``, whose clock the new buffer
 delays, into a spine register behind a spine repeater. Hold at FF read +5.6 ps, and
 clocks, parasitics, electrical, lvs, routing, equiv, bench, gatesim and mutants
-passed; drc had not finished when this was written. The tile on the ECO
-partition (``make tile-lane-eco``) failed slack by the same 3.0 ps. Flat timing
+passed, drc too::
+
+   SIGNOFF FAIL spmv_tile (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL spmv_tile_eco (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, faults, record
+
+The tile on the ECO partition (``make tile-lane-eco``) failed slack by the same
+3.0 ps and passed every other check. Flat timing
 read -7.2 ps at SS and -0.7 ps at FF (-0.9 ps on the ECO partition), with no
 pin over its slew limit; the scan-shift, four-state, SLVT and floorplan checks
-passed. The view check on this database was still running when this was
-written.
+passed. The view check on this database failed with 3,535 pin checks over
+2 ps, the worst 31.3 ps (input setup at ``u_lane3/scan_in[2]`` at SS).
 
 .. figure:: spmv_tile_r8.png
 

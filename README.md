@@ -72,9 +72,9 @@ typical-only SRAM views are estimates.
   (leaf buffer inputs 100.6 ps routed, against 312 ps in `tile_r7`). The
   closure ECO feeds late port-register leaves again, buffers each partition
   scan pin, and ends in five passes of a last round, the last three sizing
-  cells only. Sign-off of the closure variant (`--record`) passes clocks
-  (port-register skew and clock-pin slew), electrical, drc, lvs, equiv,
-  parasitics, bench and the rest, and fails slack: -3.0 ps at SS from
+  cells only. Sign-off of the closure variant (`--record`) passes 28 checks,
+  clocks (port-register skew and clock-pin slew), electrical, drc, lvs, equiv,
+  parasitics and bench among them, and fails slack: -3.0 ps at SS from
   `u_dealer.g_group[2].digits[0]`, whose clock the fifth pass buffered, to a
   spine register (`runs/spmv_tile_csr_mend.rst`).
 - `make handoff` writes the hand-off views from the ECO databases
@@ -86,8 +86,8 @@ typical-only SRAM views are estimates.
 - The mended tile is not signed off, so the release is still release 1.0,
   whose register port has the fault. Left: the 3.0 ps setup miss, then the
   tile on the ECO partition, `make handoff` and a release run.
-- The view check fails: 3,539 pin checks over 2 ps after the fourth pass, the
-  worst 31.4 ps. The partition's views are written with an ideal clock edge,
+- The view check fails: 3,535 pin checks over 2 ps on `tile_r8`, the worst
+  31.3 ps. The partition's views are written with an ideal clock edge,
   while the tile's four partition clock pins see 43.5 to 70.6 ps of slew at SS,
   which moves every arc by 5 to 26 ps at SS, following the pin's slew. Views
   written with the tile's clock slew need a new partition build and tile
