@@ -301,7 +301,7 @@ session of its own:
   cells are free for hold repair alone, and every round bars the platform's
   unused cells after loading its database, which the flow's own stages do for
   themselves.
-- Last round (``flow/spmv_tile/eco_touch.tcl``), run five times. On the routed
+- Last round (``flow/spmv_tile/eco_touch.tcl``), run six times. On the routed
   database and its extraction: a spine wire over 305 ps of slew at SS gets its
   driver's lower-threshold twin. The timing round's new feeds, leaf cuts and
   moves were placed before their wires existed, so the clock steps of the timing
@@ -311,15 +311,15 @@ session of its own:
   shift-link buffer read 330 ps at its input once routed), and setup and hold
   repair to 3 ps under the same hold rules. Each of these repairs is timed
   without wires on the nets that it makes, and on ``tile_r8`` setup read 20
-  to 70 ps worse once they were routed, so the third to fifth passes only
+  to 70 ps worse once they were routed, so the third to sixth passes only
   cut slow leaves, size cells for setup without new buffers and repair hold.
-  The fourth and fifth first give the spine repeaters on failing setup paths
-  their lower-threshold twin and size with 20 ps of margin. The fifth also
+  The fourth to sixth first give the spine repeaters on failing setup paths
+  their lower-threshold twin and size with 20 ps of margin. The fifth and sixth also
   gives each register clock pin that sees more than 56 ps a BUFx6f of its own
   beside it, for the leaves under a clock gate with one or two registers that
   no cut can mend (74.4 ps at SS on ``tile_r8``). Moving such a leaf's driver
   to its loads instead stopped the incremental global route with congestion
-  (GRT-0116). The fifth pass also repairs
+  (GRT-0116). These two passes also repair
   hold with 6 ps of margin, since the partitions' views read hold at their
   inputs up to 14 ps better at FF than flat timing does (section Open items
   of the integration notes). A database that misses nothing

@@ -539,3 +539,13 @@ reports' own lines, the diagnosis and the fix.
      - 0 router
      - SIGNOFF FAIL on slack alone (1 endpoint, ``digits[0]`` to a spine register); clocks, parasitics, electrical, lvs pass; layout picture ``spmv_tile_r8.png``
      - ``spmv_tile_csr_mend.rst``
+   * - 2026-12-27, ``736deb4``, flow ``f319287``, build ``tile_r8`` closure ECO, six last-round passes
+     - tile
+     - sign-off of the closure variant and of the tile on the ECO partition (``--record``)
+     - +0.4 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 router, drc passes
+     - SIGNOFF PASS spmv_tile (29 checks) and spmv_tile_eco (30 checks); 4,128.6 um2, 2,814 hold buffers; flat -7.4 / -0.7 ps; view check 3,534 differences, worst 31.3 ps
+     - ``spmv_tile_csr_mend.rst``

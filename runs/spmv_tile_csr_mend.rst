@@ -404,6 +404,28 @@ passed. The view check on this database failed with 3,535 pin checks over
 
    ``tile_r8`` after the closure ECO (flow ``cbf1232``).
 
+A sixth pass, sizing only as the fifth, resized one cell and added one hold
+buffer on the fifth pass's database (flow ``f319287``). Routed, the flow read
++2.7 ps of setup at SS and +6.1 ps of hold at FF, and sign-off read::
+
+   PASS  slack        39 of 39 items passed
+   figures: period_ns=0.888 setup_slack_ns=0.000367 hold_slack_ns=0.00617
+
+The whole sign-off of the closure variant with ``--record``::
+
+   SIGNOFF PASS spmv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Cell area 4,128.6 um2, 285.6 mW (estimate), wire 340,545 um, 20,627 cells at
+synthesis, 2,814 hold buffers. The tile's rows in ``signoff.csv`` are this
+run's. Flat timing read -7.4 ps at SS and -0.7 ps at FF (-0.9 ps on the ECO
+partition), with no pin over its slew limit, and fails. The tile on the ECO partition
+(``make tile-lane-eco`` and ``signoff run signoff/spmv_tile_eco.toml --record``)::
+
+   SIGNOFF PASS spmv_tile_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The view check on this database failed with 3,534 pin checks over 2 ps, the
+worst 31.3 ps.
+
 View check
 ----------
 
@@ -447,7 +469,5 @@ were not made. The view check fails on it.
 Not run
 -------
 
-``make tile-eco`` was not run again from the start on the final flow. No
-release-bar sign-off, hand-off or clean-checkout release run was made on the
-mended tile, which misses setup by 3.0 ps. The tile's rows in ``signoff.csv``
-were not rewritten, since the tile is not signed off.
+``make tile-eco`` was not run again from the start on the final flow. The
+hand-off and a clean-checkout release run were not made on the mended tile.

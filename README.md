@@ -20,21 +20,21 @@ after `csr_req` is sampled lets the tile perform an access made of the master's
 pins after the reset fell (`runs/spmv_tile_csr_mend.rst`). This commit mends it
 in the RTL. The partition and its late-change ECO are not touched by the mend;
 rebuilt on this commit they give SIGNOFF PASS with the release bars. The tile is
-laid out again on the mended RTL (build `tile_r8`) and is not signed off: its
-sign-off fails only on setup, by 3.0 ps at SS on one endpoint.
+laid out again on the mended RTL (build `tile_r8`); its sign-off and that of the
+tile on the ECO partition are listed below.
 
 ## Targets
 
 Partition figures are from this commit's build, signed off with the release
 bars (`runs/spmv_tile_csr_mend.rst`); the partition and its ECO give the same
 sign-off figures as in release 1.0. Tile figures are from the sign-off of
-`tile_r8`'s closure variant (flow `86f0048`) with `--record`, which is not
-signed off, or release 1.0's where the row says so. Figures that rest on the
+`tile_r8`'s closure variant (flow `f319287`) with `--record`, or release 1.0's
+where the row says so. Figures that rest on the
 typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; mended tile `tile_r8`: setup -3.0 ps at SS on 1 endpoint, hold +5.6 ps at FF; tile of release 1.0: setup +1.2 ps, hold +3.7 ps | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | partition met; mended tile open by 3.0 ps |
+| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; mended tile `tile_r8`: setup +0.4 ps at SS, hold +6.2 ps at FF; tile of release 1.0: setup +1.2 ps, hold +3.7 ps | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | met at both levels (mended tile by 0.4 ps) |
 | Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes on the partition | `spmv_tile_csr_mend.rst` | met |
 | Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew within 44.4 ps at SS and FF on `tile_r8` (signoff `clocks` passes; 43.4 ps at most at FF in the flow's clock report) | `spmv_tile_csr_mend.rst` | met on the mended tile |
 | Register port delays | 2 ns | in the tile SDC; met on `tile_r8` (the register port's paths pass signoff `slack`) | `spmv_tile_csr_mend.rst` | met |
@@ -46,9 +46,9 @@ typical-only SRAM views are estimates.
 | Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.630 (10.09 a cycle on 16 multipliers, groups formed as drawn; 0.622 and 0.628 on two more seeds), estimate | `spmv_tile_rate.rst`, tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
 | Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,627 top at synthesis on the mended RTL | `spmv_tile_csr_mend.rst` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); mended tile `tile_r8` SIGNOFF FAIL (slack, by 3.0 ps on one endpoint) | `spmv_tile_csr_mend.rst` | partition met; tile open |
-| Flat timing across both levels | clean at SS and FF | mended tile `tile_r8`: setup -7.2 ps at SS, hold -0.7 ps at FF, no pin over its slew limit; release 1.0: setup +4.3 ps, hold +3.7 ps | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | open on the mended tile |
-| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition built (`make tile-lane-eco`) and failing sign-off slack by the same 3.0 ps, with flat timing -7.2 ps at SS and -0.9 ps at FF | `spmv_lane_eco.rst`, `spmv_tile_csr_mend.rst` | partition met; tile open |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); mended tile `tile_r8` SIGNOFF PASS (29 checks, `--record` run); its release-bar run is not recorded at this commit | `spmv_tile_csr_mend.rst` | met with `--record`; release bars open at this commit |
+| Flat timing across both levels | clean at SS and FF | mended tile `tile_r8`: setup -7.4 ps at SS, hold -0.7 ps at FF, no pin over its slew limit; release 1.0: setup +4.3 ps, hold +3.7 ps | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | open on the mended tile |
+| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition SIGNOFF PASS (30 checks, `--record` run), flat timing -7.4 ps at SS and -0.9 ps at FF | `spmv_lane_eco.rst`, `spmv_tile_csr_mend.rst` | partition met; tile open |
 
 ## Status
 
@@ -71,28 +71,28 @@ typical-only SRAM views are estimates.
   70 ps at its loads, so that the routed tree matches the one it balanced
   (leaf buffer inputs 100.6 ps routed, against 312 ps in `tile_r7`). The
   closure ECO feeds late port-register leaves again, buffers each partition
-  scan pin, and ends in five passes of a last round, the last three sizing
-  cells only. Sign-off of the closure variant (`--record`) passes 28 checks,
-  clocks (port-register skew and clock-pin slew), electrical, drc, lvs, equiv,
-  parasitics and bench among them, and fails slack: -3.0 ps at SS from
-  `u_dealer.g_group[2].digits[0]`, whose clock the fifth pass buffered, to a
-  spine register (`runs/spmv_tile_csr_mend.rst`).
+  scan pin, and ends in six passes of a last round, the last four sizing
+  cells only. Sign-off of the closure variant with `--record` gives SIGNOFF PASS, 29
+  checks (setup +0.4 ps at SS, hold +6.2 ps at FF, cell area 4,128.6 um2,
+  285.6 mW as an estimate, wire 340,545 um, 2,814 hold buffers), and the tile on the ECO partition
+  gives SIGNOFF PASS, 30 checks (`runs/spmv_tile_csr_mend.rst`). Their runs
+  with the release bars are not recorded at this commit.
 - `make handoff` writes the hand-off views from the ECO databases
   (doc/integration.rst); it was not run on the mended tile, whose tile SDC
   step has not run. The partition's SDC step ran and stands alone.
 
 ### Open
 
-- The mended tile is not signed off, so the release is still release 1.0,
-  whose register port has the fault. Left: the 3.0 ps setup miss, then the
-  tile on the ECO partition, `make handoff` and a release run.
+- The release is still release 1.0, whose register port has the fault.
+  Left for the mended tile: the release-bar runs, `make handoff`, a
+  clean-checkout release run, and flat timing (below).
 - The view check fails: 3,535 pin checks over 2 ps on `tile_r8`, the worst
   31.3 ps. The partition's views are written with an ideal clock edge,
   while the tile's four partition clock pins see 43.5 to 70.6 ps of slew at SS,
   which moves every arc by 5 to 26 ps at SS, following the pin's slew. Views
   written with the tile's clock slew need a new partition build and tile
   layout.
-- Flat timing on the mended tile fails (-7.2 ps at SS, -0.7 ps at FF), partly for the same
+- Flat timing on the mended tile fails (-7.4 ps at SS, -0.7 ps at FF), partly for the same
   reason: the views read the partitions' outputs early.
 - The closure ECO's passes ran one after another from each pass's saved
   database while their code landed; `make tile-eco` was not run again from the
@@ -168,7 +168,7 @@ and ends with a line `ci: N passed, N failed`.
 | `make lane-cts lane-route lane-final lane-abstract` | partition clock tree, routing, GDS and abstract views |
 | `make tile-synth tile-floorplan tile-place` | top flow through placement, with the partition's abstract |
 | `make tile-cts tile-grt tile-route tile-final` | top clock tree, global and detailed routing, GDS with the partition merged |
-| `make tile-eco` | the closure ECO of the routed top, a timing round and five passes of a last round, each on its own extraction, in flow variant `closure` (the tile that sign-off reads) |
+| `make tile-eco` | the closure ECO of the routed top, a timing round and six passes of a last round, each on its own extraction, in flow variant `closure` (the tile that sign-off reads) |
 | `make eco-rtl lane-eco` | patched RTL and benches in `build/eco`, and the partition ECO in flow variant `eco` |
 | `make tile-lane-eco` | the closure tile through fill, final report and GDS with the ECO partition's views, in flow variant `eco` |
 | `make handoff` | hand-off views in `build/handoff` |
