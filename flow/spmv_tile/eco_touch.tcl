@@ -87,12 +87,12 @@ foreach net [$block getNets] {
 puts "eco: $swapped spine drivers swapped"
 
 # Every repair here is timed without wires on the nets that it makes, and
-# setup read 20 to 70 ps worse once they were routed. The last three passes
-# (TILE_ECO_TOUCH_SIZING 1 to 3) therefore only cut slow leaves, size cells
-# for setup and repair hold. The fourth and fifth first swap the spine
-# repeaters on failing paths and size with a margin for routing, and the fifth
-# also moves the drivers of slow clock leaves that cannot be cut and repairs
-# hold with the margin that flat timing across the partitions needs.
+# setup read 20 to 70 ps worse once they were routed. From the third pass on
+# (TILE_ECO_TOUCH_SIZING 1 to 3) a pass therefore only cuts slow leaves, sizes
+# cells for setup and repairs hold. From level 2 it first swaps the spine
+# repeaters on failing paths and sizes with a margin for routing, and at level
+# 3 it also buffers the clock pins of slow leaves that cannot be cut and
+# repairs hold with the margin that flat timing across the partitions needs.
 set sizing [expr {[info exists ::env(TILE_ECO_TOUCH_SIZING)] ? $::env(TILE_ECO_TOUCH_SIZING) : 0}]
 
 # The timing round's leaf cuts, moves and new feeds were placed before their
