@@ -17,9 +17,10 @@ set sdc_commands {
   set_operating_conditions set_output_delay set_port_fanout_number set_propagated_clock
   set_resistance set_sense set_timing_derate set_wire_load_mode set_wire_load_model
 }
+# list groups objects of several kinds, as write_sdc does for -from and -to
 set queries {
   all_clocks all_inputs all_outputs all_registers get_cells get_clocks get_lib_cells
-  get_lib_pins get_nets get_pins get_ports
+  get_lib_pins get_nets get_pins get_ports list
 }
 
 proc query {name args} {
