@@ -424,7 +424,11 @@ partition), with no pin over its slew limit, and fails. The tile on the ECO part
    SIGNOFF PASS spmv_tile_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The view check on this database failed with 3,534 pin checks over 2 ps, the
-worst 31.3 ps.
+worst 31.3 ps. Both tile configurations were then run with the release bars,
+each with its default output folder::
+
+   SIGNOFF PASS spmv_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS spmv_tile_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 View check
 ----------

@@ -20,8 +20,10 @@ after `csr_req` is sampled lets the tile perform an access made of the master's
 pins after the reset fell (`runs/spmv_tile_csr_mend.rst`). This commit mends it
 in the RTL. The partition and its late-change ECO are not touched by the mend;
 rebuilt on this commit they give SIGNOFF PASS with the release bars. The tile is
-laid out again on the mended RTL (build `tile_r8`); its sign-off and that of the
-tile on the ECO partition are listed below.
+laid out again on the mended RTL (build `tile_r8`), and it and the tile on the
+ECO partition give SIGNOFF PASS with the release bars. Flat timing across both
+levels still fails by 7.4 ps at SS and 0.7 ps at FF, so this commit is no
+release.
 
 ## Targets
 
@@ -46,9 +48,9 @@ typical-only SRAM views are estimates.
 | Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.630 (10.09 a cycle on 16 multipliers, groups formed as drawn; 0.622 and 0.628 on two more seeds), estimate | `spmv_tile_rate.rst`, tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
 | Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,627 top at synthesis on the mended RTL | `spmv_tile_csr_mend.rst` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); mended tile `tile_r8` SIGNOFF PASS (29 checks, `--record` run); its release-bar run is not recorded at this commit | `spmv_tile_csr_mend.rst` | met with `--record`; release bars open at this commit |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); mended tile `tile_r8` SIGNOFF PASS (29 checks, `--record` run), and with the release bars (30 checks) | `spmv_tile_csr_mend.rst` | met |
 | Flat timing across both levels | clean at SS and FF | mended tile `tile_r8`: setup -7.4 ps at SS, hold -0.7 ps at FF, no pin over its slew limit; release 1.0: setup +4.3 ps, hold +3.7 ps | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | open on the mended tile |
-| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition SIGNOFF PASS (30 checks, `--record` run), flat timing -7.4 ps at SS and -0.9 ps at FF | `spmv_lane_eco.rst`, `spmv_tile_csr_mend.rst` | partition met; tile open |
+| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition SIGNOFF PASS (30 checks with `--record`, 31 with the release bars), flat timing -7.4 ps at SS and -0.9 ps at FF | `spmv_lane_eco.rst`, `spmv_tile_csr_mend.rst` | partition met; tile open |
 
 ## Status
 
@@ -75,8 +77,8 @@ typical-only SRAM views are estimates.
   cells only. Sign-off of the closure variant with `--record` gives SIGNOFF PASS, 29
   checks (setup +0.4 ps at SS, hold +6.2 ps at FF, cell area 4,128.6 um2,
   285.6 mW as an estimate, wire 340,545 um, 2,814 hold buffers), and the tile on the ECO partition
-  gives SIGNOFF PASS, 30 checks (`runs/spmv_tile_csr_mend.rst`). Their runs
-  with the release bars are not recorded at this commit.
+  gives SIGNOFF PASS, 30 checks. With the release bars they give SIGNOFF PASS
+  with 30 and 31 checks (`runs/spmv_tile_csr_mend.rst`).
 - `make handoff` writes the hand-off views from the ECO databases
   (doc/integration.rst); it was not run on the mended tile, whose tile SDC
   step has not run. The partition's SDC step ran and stands alone.
@@ -84,9 +86,11 @@ typical-only SRAM views are estimates.
 ### Open
 
 - The release is still release 1.0, whose register port has the fault.
-  Left for the mended tile: the release-bar runs, `make handoff`, a
-  clean-checkout release run, and flat timing (below).
-- The view check fails: 3,535 pin checks over 2 ps on `tile_r8`, the worst
+  The mended tile and the tile on the ECO partition give SIGNOFF PASS with
+  the release bars, but flat timing across both levels and the view check fail
+  (below), so the mended tile is not released. A clean-checkout release run
+  has not been made.
+- The view check fails: 3,534 pin checks over 2 ps on `tile_r8`, the worst
   31.3 ps. The partition's views are written with an ideal clock edge,
   while the tile's four partition clock pins see 43.5 to 70.6 ps of slew at SS,
   which moves every arc by 5 to 26 ps at SS, following the pin's slew. Views
