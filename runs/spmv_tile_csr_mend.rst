@@ -473,5 +473,10 @@ were not made. The view check fails on it.
 Not run
 -------
 
-``make tile-eco`` was not run again from the start on the final flow. The
-hand-off and a clean-checkout release run were not made on the mended tile.
+``make tile-eco`` was not run again from the start on the final flow, and no
+clean-checkout release run was made. ``make handoff`` wrote its 25 files on this
+build. Its tile SDC step ran for the first time, and the check that the
+hand-off SDC stand alone first failed on the tile's four: ``write_sdc`` groups
+objects of several kinds with ``list``, which the check did not know. With
+``list`` among its queries the 10 hand-off SDC stand alone, and the sourced bad
+input still fails.

@@ -80,8 +80,9 @@ typical-only SRAM views are estimates.
   gives SIGNOFF PASS, 30 checks. With the release bars they give SIGNOFF PASS
   with 30 and 31 checks (`runs/spmv_tile_csr_mend.rst`).
 - `make handoff` writes the hand-off views from the ECO databases
-  (doc/integration.rst); it was not run on the mended tile, whose tile SDC
-  step has not run. The partition's SDC step ran and stands alone.
+  (doc/integration.rst). On this commit's build it wrote 25 files, and the 10
+  hand-off SDC stand alone and time every pin as the project's SDC do (within
+  0.002 ps).
 
 ### Open
 
