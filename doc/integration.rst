@@ -542,9 +542,10 @@ The partition, the tile after its closure ECO, the partition's late-change ECO
 and the tile on it each give SIGNOFF PASS with the release bars in release 1.0
 (``runs/release_1.0.rst``). The partition and its ECO give SIGNOFF PASS with the
 release bars on the current build too. The tile with the mended register port
-is not signed off: after its closure ECO it misses setup by a few ps on the
-dealer-to-spine paths (``runs/spmv_tile_csr_mend.rst``). The hand-off is built
-from the ECO databases.
+and the tile on the ECO partition give SIGNOFF PASS with the release bars, but
+flat timing across both levels misses by 7.4 ps at SS and 0.7 ps at FF, because
+of the views' clock slew below (``runs/spmv_tile_csr_mend.rst``). The hand-off is
+built from the ECO databases.
 
 .. list-table::
    :header-rows: 1
