@@ -190,7 +190,9 @@ groups. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 a synchronizer in their own domain, followed by two plain flip-flops that drive
 every synchronous reset, so every register enters and leaves reset on a timed
 edge. The ASAP7 scan flip-flops have no asynchronous reset, so no register but the
-synchronizers' first two stages has one. Clock gates are ICG cells behind
+synchronizers' first two stages has one. The register port front end also reads
+the management synchronizer's second stage, which is cleared as ``mgmt_rst_n``
+falls, so that it stops taking requests two edges before its reset is asserted. Clock gates are ICG cells behind
 ``spmv_icg``, with the test enable on ``scan_en``, and the wrapper opens the gate
 while its domain is in reset so that every synchronous reset acts. Registers
 that face a fabric port (the dealer's boundary registers and the packer's slot

@@ -125,7 +125,7 @@ reason = "request and acknowledge of the four-phase register port, each into a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_port.access_address", "u_csr_port.access_write", "u_csr_port.access_data"]
-reason = "taken on the edge that samples csr_req, one edge before the request is raised, and held until the request falls; the core side reads them only after its request synchronizer"
+reason = "taken on the edge that samples csr_req, one edge before the request is raised, and held until the request falls; from the edge after mgmt_rst_n falls, when its synchronizer's cleared stages are seen, neither the request nor the words are taken; the core side reads them only after its request synchronizer"
 
 [[crossing]]
 scheme = "qualified"

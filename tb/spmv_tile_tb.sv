@@ -526,13 +526,18 @@ module spmv_tile_tb;
     end
   end
 
-  // a master reset with the tile drops its request at once, and its other pins
-  // may change with it: here they show a write of INJECT that nobody asked for
+  // a master reset with the tile may change its pins at once: here they show a
+  // write of INJECT that nobody asked for. With master_reset_pins the request
+  // drops at once too; with master_reset_pins_first it drops at the master's
+  // next falling mgmt_clk edge, as the master's own process does in reset.
   bit master_reset_pins = 1'b0;
+  bit master_reset_pins_first = 1'b0;
 
   always @(negedge mgmt_rst_n) begin
-    if (master_reset_pins) begin
-      csr_req = 1'b0;
+    if (master_reset_pins || master_reset_pins_first) begin
+      if (!master_reset_pins_first) begin
+        csr_req = 1'b0;
+      end
       csr_write = 1'b1;
       csr_addr = ADDR_INJECT;
       csr_wdata = 32'h0000_0f00;

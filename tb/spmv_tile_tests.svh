@@ -964,19 +964,23 @@
     logic [31:0] previous;
     logic [31:0] word;
     bit aborted;
+    realtime cut_at;
     gap_percent = 10;
     out_mode = OUT_RANDOM;
     out_ready_percent = 80;
     start_block(128, 1'b1);
     background_traffic(700, 512);
-    for (int point = 0; point < 26; point++) begin
+    for (int point = 0; point < 36; point++) begin
       bit write;
       write = (point % 2 == 1);
       previous = inject_expected;
       word = inject_word(5 + pick(3), pick(16));
       // from point 10 on the master's pins change as the reset falls, which is
-      // swept across the mgmt_clk cycle after the tile first samples csr_req
-      master_reset_pins = (point >= 10);
+      // swept across the mgmt_clk cycle after the tile first samples csr_req;
+      // from point 26 on the reset falls before the tile samples csr_req, and
+      // csr_req drops after the other pins, at the master's next falling edge
+      master_reset_pins = (point >= 10 && point < 26);
+      master_reset_pins_first = (point >= 26);
       fork
         begin
           csr_transfer(write, write ? ADDR_INJECT : ADDR_ID, word, value, aborted);
@@ -986,13 +990,21 @@
           @(posedge csr_req);
           if (point < 10) begin
             mgmt_assert($realtime + MGMT_PERIOD * (0.5 * point + 1.1) + 0.1 * point);
-          end else begin
+          end else if (point < 26) begin
             mgmt_assert($realtime + MGMT_PERIOD * (1.0 + 0.03 * (point - 10)));
+          end else begin
+            // within the half cycle before the rising edge that samples csr_req
+            cut_at = away_from_edges($realtime + 0.15 + 0.18 * (point - 26));
+            #(cut_at - $realtime);
+            mgmt_edges_since_fall = 0;
+            mgmt_rst_n = 1'b0;
+            mgmt_fall_time = $realtime;
           end
         end
       join
       mgmt_release(mgmt_fall_time + MGMT_PERIOD * (4 + pick(3)) + 0.37);
       master_reset_pins = 1'b0;
+      master_reset_pins_first = 1'b0;
       csr_read(ADDR_ID, value);
       if (value !== {16'h5350, 8'h01, 8'(multipliers)}) begin
         fail($sformatf("first read after the mgmt reset returns %h", value));
@@ -1001,6 +1013,10 @@
       if (value !== previous && !(write && value === word)) begin
         fail($sformatf("INJECT after the reset at point %0d reads %h (access %s, INJECT before it %h)", point, value,
                        write ? $sformatf("write of %h", word) : "read of ID", previous));
+        // disarm what nobody armed and put INJECT back, so that each point is judged alone
+        arm_expect(value[2:0], 0);
+        arm_expect(previous[2:0], previous[11:8]);
+        value = previous;
       end
       inject_expected = value;
     end

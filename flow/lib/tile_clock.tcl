@@ -109,12 +109,30 @@ namespace eval tile_clock {
   }
 
   # The first buffer of a partition's clock stands beside the feed's driver
-  # and the second halfway to the partition's clock pin.
+  # and the second at the partition's clock pin, just outside its outline, so
+  # that every partition's pin sees the slew that its views are written with.
+  # From halfway to the pin, 40 to 60 um of wire gave 51 to 67 ps at SS, and
+  # the views' arcs were off by up to 26 ps.
   proc place_chain {first second net pin} {
     place_beside_driver $first $net
-    lassign [$first getLocation] x0 y0
-    lassign [centre $pin] x1 y1
-    $second setLocation [expr {($x0 + [ord::microns_to_dbu $x1]) / 2}] [expr {($y0 + [ord::microns_to_dbu $y1]) / 2}]
+    lassign [centre $pin] x y
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    set box [[$pin getInst] getBBox]
+    set width [[$second getMaster] getWidth]
+    set height [[$second getMaster] getHeight]
+    set edges [list \
+      [expr {$y - [$box yMin]}] [list [expr {$x - $width / 2}] [expr {[$box yMin] - $height}]] \
+      [expr {[$box yMax] - $y}] [list [expr {$x - $width / 2}] [$box yMax]] \
+      [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $width}] [expr {$y - $height / 2}]] \
+      [expr {[$box xMax] - $x}] [list [$box xMax] [expr {$y - $height / 2}]]]
+    set best ""
+    foreach {distance location} $edges {
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $location]
+      }
+    }
+    $second setLocation {*}[lindex $best 1]
   }
 
   proc attach {detached port_name spine_file lane_latency buffer_master buffer_delay} {

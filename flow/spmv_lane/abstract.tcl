@@ -26,6 +26,9 @@ rename lane_set_driving_cell set_driving_cell
 
 # write_timing_model counts the source latency into the model
 set_propagated_clock [all_clocks]
+# Every arc follows the slew at the clock pin. With an ideal edge the views read
+# 5 to 26 ps away from the netlist in the tile, whose clock pins saw 43 to 71 ps.
+set_input_transition [dict get $lane::view_clock_slew $corner] [get_ports core_clk]
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)

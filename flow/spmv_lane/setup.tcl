@@ -40,6 +40,11 @@ namespace eval lane {
   # 17 ps at SS, and midway between at TT.
   variable view_input_slew {slow 17 typ 12 fast 8}
 
+  # Clock slew (ps) at which the views are written: the tile drives each
+  # partition's clock pin from a BUFx12f beside it, which gave 27.3 to 28.5 ps
+  # at SS and 15.2 to 16.0 ps at FF on the placement's wires, and midway at TT.
+  variable view_clock_slew {slow 28 typ 22 fast 16}
+
   # Load (fF) outside each output at which the views' clock-to-output arcs give
   # the figures timed with the OCV, as the interface constraints load them
   variable view_output_load 2.0

@@ -2,7 +2,8 @@ module spmv_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_early
 );
 
   // test mode holds the asynchronous clear off, so capture is scan controlled
@@ -31,5 +32,8 @@ module spmv_reset_sync (
   end
 
   assign reset = ~retime2;
+
+  // asserted as rst_n falls, for logic that must stop sampling before reset
+  assign reset_early = ~stage2;
 
 endmodule

@@ -1,6 +1,7 @@
 module spmv_csr_port (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_early,
 
   input  logic        csr_req,
   output logic        csr_ack,
@@ -35,18 +36,18 @@ module spmv_csr_port (
       request <= 1'b0;
       acknowledge_out <= 1'b0;
     end else begin
-      request_in <= csr_req;
+      request_in <= csr_req & !reset_early;
       request <= request ? request_in | !acknowledge_out : request_in & !acknowledge_sync & !acknowledge_out;
       acknowledge_out <= request ? acknowledge_sync : acknowledge_out & acknowledge_sync;
     end
   end
 
   // Boundary registers, taken on the edge that samples csr_req and held until
-  // the request has ended. Taken one edge later, they could hold pins that a
-  // master changed as a management reset fell, and the core side would perform
-  // that access.
+  // the request has ended. A master may change its pins as mgmt_rst_n falls,
+  // so neither the request nor its words are taken once reset_early is up;
+  // reset itself comes two edges later.
   always_ff @(posedge clk) begin
-    if (!request && !request_in) begin
+    if (!request && !request_in && !reset_early) begin
       access_write <= csr_write;
       access_address <= csr_addr;
       access_data <= csr_wdata;

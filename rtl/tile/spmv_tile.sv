@@ -29,6 +29,7 @@ module spmv_tile
 
   logic                             core_reset;
   logic                             mgmt_reset;
+  logic                             mgmt_reset_early;
 
   logic [3:0]                       grp_valid;
   logic [3:0][GROUP_BITS-1:0]       grp_data;
@@ -93,14 +94,16 @@ module spmv_tile
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .reset(core_reset)
+    .reset(core_reset),
+    .reset_early()
   );
 
   spmv_reset_sync u_mgmt_reset (
     .clk(mgmt_clk),
     .rst_n(mgmt_rst_n),
     .scan_mode(scan_mode),
-    .reset(mgmt_reset)
+    .reset(mgmt_reset),
+    .reset_early(mgmt_reset_early)
   );
 
   // fabric input
@@ -515,6 +518,7 @@ module spmv_tile
   spmv_csr_port u_csr_port (
     .clk(mgmt_clk),
     .reset(mgmt_reset),
+    .reset_early(mgmt_reset_early),
     .csr_req(csr_req),
     .csr_ack(csr_ack),
     .csr_write(csr_write),
