@@ -69,9 +69,8 @@ tile-route: tile-views
 
 # The last violations are repaired on the routed database in a variant of its
 # own, in one timing round (eco.tcl) on the extraction of the routed database,
-# and seven passes of a last round that passes a clean database through
-# unchanged, the last five sizing cells only and the seventh also moving
-# repeaters back onto their line. Both rounds also mend the clock
+# and six passes of a last round that passes a clean database through
+# unchanged, the last four sizing cells only. Both rounds also mend the clock
 # leaves and port registers that miss once routed. The variant then goes
 # through the flow's fill, final report and GDS steps.
 # TILE_ECO_START names the routed database the stage starts from, the base
@@ -108,12 +107,12 @@ tile-eco: tile-views
 	cp $(TILE_ECO_START)/5_route.sdc $(TILE_ECO_RESULTS)/eco_start.sdc
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_start TILE_ECO_DB=eco_start
 	$(call tile_eco_round,flow/spmv_tile/eco.tcl,5_4_eco,5_route.odb)
-	for pass in 1 2 3 4 5 6 7; do \
+	for pass in 1 2 3 4 5 6; do \
 		cp $(TILE_ECO_RESULTS)/5_route.odb $(TILE_ECO_RESULTS)/eco_timing.odb && \
 		cp $(TILE_ECO_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/eco_timing.sdc && \
 		cp $(TILE_ECO_RESULTS)/eco_after.spef $(TILE_ECO_RESULTS)/eco_timing.spef && \
 		$(MAKE) --no-print-directory -f flow/tile.mk tile-eco-touch TILE_ECO_TOUCH_LOG=5_4_eco_touch_$$pass \
-			TILE_ECO_TOUCH_SIZING=$$(case $$pass in 1|2) echo 0 ;; 3|4) expr $$pass - 2 ;; 5|6) echo 3 ;; *) echo 4 ;; esac) || exit 1; \
+			TILE_ECO_TOUCH_SIZING=$$(case $$pass in 1|2) echo 0 ;; 3|4) expr $$pass - 2 ;; *) echo 3 ;; esac) || exit 1; \
 	done
 	$(TILE_ECO_ORFS) do-finish
 	$(TILE_ECO_ORFS) do-gds

@@ -93,7 +93,6 @@ puts "eco: $swapped spine drivers swapped"
 # repeaters on failing paths and sizes with a margin for routing, and at level
 # 3 it also buffers the clock pins of slow leaves that cannot be cut and
 # repairs hold with the margin that flat timing across the partitions needs.
-# Level 4 also moves the repeaters of failing paths that stand off their line.
 set sizing [expr {[info exists ::env(TILE_ECO_TOUCH_SIZING)] ? $::env(TILE_ECO_TOUCH_SIZING) : 0}]
 
 # The timing round's leaf cuts, moves and new feeds were placed before their
@@ -126,96 +125,6 @@ if {$sizing} {
     }
   }
   puts "eco: $spine_swaps spine repeaters on failing paths swapped"
-
-  # A repeater that stands far off the line from its driver to its one load
-  # moves to the middle of that line, unless a macro or partition stands there.
-  # The worst detour moves first, and each next one is measured again after
-  # it. One repeater of the link to scan_out[0] stood 70 um up a channel from
-  # the spine band that its driver and load share, and sizing could not make
-  # up its 140 um of extra wire.
-  proc pin_centre {object} {
-    set box [$object getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  proc line_ends {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    if {$input eq "NULL" || $output eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [pin_centre $iterm]
-      }
-    }
-    foreach bterm [$input getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set driver [pin_centre $bterm]
-      }
-    }
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [pin_centre $iterm]
-      }
-    }
-    foreach bterm [$output getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend loads [pin_centre $bterm]
-      }
-    }
-    if {$driver eq "" || [llength $loads] != 1} {
-      return ""
-    }
-    return [concat $driver [lindex $loads 0]]
-  }
-  proc detour {inst} {
-    set ends [line_ends $inst]
-    if {$ends eq ""} {
-      return 0
-    }
-    lassign $ends x0 y0 x1 y1
-    lassign [$inst getLocation] x y
-    return [expr {abs($x - $x0) + abs($y - $y0) + abs($x1 - $x) + abs($y1 - $y) - abs($x1 - $x0) - abs($y1 - $y0)}]
-  }
-  if {$sizing >= 4} {
-    set candidates {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-      foreach point [get_property $path points] {
-        set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-        if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} continue
-        dict set candidates [$inst getName] [detour $inst]
-      }
-    }
-    set limit [ord::microns_to_dbu $::tile::eco_detour]
-    set straightened 0
-    foreach {name first} [lsort -stride 2 -index 1 -integer -decreasing $candidates] {
-      set inst [$block findInst $name]
-      set extra [detour $inst]
-      if {$extra <= $limit} continue
-      lassign [line_ends $inst] x0 y0 x1 y1
-      set x [expr {($x0 + $x1) / 2}]
-      set y [expr {($y0 + $y1) / 2}]
-      set covered 0
-      foreach other [$block getInsts] {
-        if {![[$other getMaster] isBlock]} continue
-        set box [$other getBBox]
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          set covered 1
-        }
-      }
-      if {$covered} {
-        puts [format "eco: %s, %.1f um of detour, left where it is: its line's middle is under a block" $name \
-          [ord::dbu_to_microns $extra]]
-        continue
-      }
-      $inst setLocation $x $y
-      incr straightened
-      puts [format "eco: %s moved to the middle of its line, %.1f um of detour" $name [ord::dbu_to_microns $extra]]
-    }
-    puts "eco: $straightened repeaters on failing paths moved"
-  }
   repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
 } else {

@@ -114,10 +114,6 @@ namespace eval tile {
   # setup margin of the last pass, which sizes cells only: routing a pass's
   # changes cost 20 to 70 ps of setup
   variable eco_sizing_margin 20
-
-  # detour (um) beyond which the last round moves a repeater of a failing path
-  # back onto the line from its driver to its load
-  variable eco_detour 40.0
   # hold margin of the fifth pass: the partitions' views read hold at their
   # inputs up to 14 ps better at FF than flat timing does
   variable eco_sizing_hold_margin 6
