@@ -71,8 +71,9 @@ tile-route: tile-views
 # own, in one timing round (eco.tcl) on the extraction of the routed database,
 # and six passes of a last round that passes a clean database through
 # unchanged, the last four sizing cells only. Both rounds also mend the clock
-# leaves and port registers that miss once routed. The variant then goes
-# through the flow's fill, final report and GDS steps.
+# leaves and port registers that miss once routed. The cells of paths still
+# failing then take their lower-threshold twin in place (eco_swap.tcl), and the
+# variant goes through the flow's fill, final report and GDS steps.
 # TILE_ECO_START names the routed database the stage starts from, the base
 # run's by default, and TILE_ECO_VARIANT the variant it writes.
 TILE_ECO_VARIANT ?= closure
@@ -114,6 +115,10 @@ tile-eco: tile-views
 		$(MAKE) --no-print-directory -f flow/tile.mk tile-eco-touch TILE_ECO_TOUCH_LOG=5_4_eco_touch_$$pass \
 			TILE_ECO_TOUCH_SIZING=$$(case $$pass in 1|2) echo 0 ;; 3|4) expr $$pass - 2 ;; *) echo 3 ;; esac) || exit 1; \
 	done
+	cp $(TILE_ECO_RESULTS)/5_route.odb $(TILE_ECO_RESULTS)/eco_timing.odb
+	cp $(TILE_ECO_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/eco_timing.sdc
+	cp $(TILE_ECO_RESULTS)/eco_after.spef $(TILE_ECO_RESULTS)/eco_timing.spef
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	$(TILE_ECO_ORFS) do-finish
 	$(TILE_ECO_ORFS) do-gds
 	$(TILE_ECO_ORFS) run RUN_SCRIPT=flow/spmv_tile/hold_report.tcl RUN_LOG_NAME_STEM=tile_hold_report
