@@ -342,21 +342,24 @@ A maximum of 150 ps covers the spine register's clock-to-output and one repeater
 at SS (about 135 ps) on inputs, and one repeater and the setup time (about 60 ps)
 on outputs. The minimums are the register's clock-to-output (34 ps) and hold
 (7 ps) at FF, with 6 ps more for flat timing. The partition's port registers sit
-at a mean clock latency of 290.5 ps at SS, 217.9 ps at TT and 175.0 ps at FF from
-its clock pin, taken without a driver (``runs/spmv_lane_route.rst``).
+at a mean clock latency of 300.1 ps at SS, 223.8 ps at TT and 178.1 ps at FF from
+its clock pin, taken without a driver and with 28, 22 and 16 ps of slew at the
+pin (``runs/spmv_tile_reset_fall.rst``).
 
 The four placements hold the budget in the same way. Each port edge faces a
 spine, and the spine registers stand beside the partition pins in the spine's bit
 order, which the R0 and MY copies both see from south to north. Each partition's
 clock pin is driven through two BUFx12f of its own, fed from the tree net that
 brings the partition's port registers to the arrival of its spine registers at
-both corners. At the clock stage of the mended tile the spine registers stood
-+2.5 to +13.9 ps from the partitions' port registers at SS and -9.5 to -2.0 ps
-at FF (placement parasitics, build ``tile_r7``, ``runs/spmv_tile_csr_mend.rst``).
+both corners, the second beside the pin. At the clock stage of ``tile_r9`` the
+spine registers stood -24.7 to +5.8 ps from the partitions' port registers at
+SS and -24.0 to +2.4 ps at FF (placement parasitics,
+``runs/spmv_tile_reset_fall.rst``). Partition 0 is the outlier at both corners:
+no tree net gave it a nearer arrival.
 
-Flat timing across both levels on the release tile reads setup +4.3 ps at SS
-and hold +3.7 ps at FF with the frozen partition, and the same (+4.3 ps, +3.7 ps) with its ECO
-(``runs/release_1.0.rst``).
+Flat timing across both levels on ``tile_r9`` reads setup +4.1 ps at SS and
+hold +6.1 ps at FF with the frozen partition, and the same with its ECO
+(``runs/spmv_tile_reset_fall.rst``).
 
 The partition's timing views carry its own OCV. Each input's setup and hold
 margins are timed with the derates, at an input slew of 8 ps at FF, 12 ps at TT
@@ -542,9 +545,9 @@ The partition, the tile after its closure ECO, the partition's late-change ECO
 and the tile on it each give SIGNOFF PASS with the release bars in release 1.0
 (``runs/release_1.0.rst``). The partition and its ECO give SIGNOFF PASS with the
 release bars on the current build too. The tile with the mended register port
-and the tile on the ECO partition give SIGNOFF PASS with the release bars, but
-flat timing across both levels misses by 7.4 ps at SS and 0.7 ps at FF, because
-of the views' clock slew below (``runs/spmv_tile_csr_mend.rst``). The hand-off is
+(build ``tile_r9``) and the tile on the ECO partition give SIGNOFF PASS with
+``--record``, and flat timing across both levels reads +4.1 ps at SS and +6.1 ps
+at FF with either partition (``runs/spmv_tile_reset_fall.rst``). The hand-off is
 built from the ECO databases.
 
 .. list-table::
@@ -561,10 +564,12 @@ built from the ECO databases.
    * - Tile parasitics at TT
      - not written, because the tile is timed at SS and FF only. The kit has one
        set of extraction rules, so every corner's SPEF is the same extraction
-   * - Partition views and clock slew
-     - the views are written with an ideal edge at ``core_clk``, while the
-       tile's partition clock pins see 43.5 to 70.6 ps of slew at SS. Every
-       clock-to-output arc then reads 5 to 26 ps early at SS and every input
-       check as much late, about half of that at FF, so the view check fails
-       and flat timing reads the partitions' outputs later than the tile's
-       sign-off does
+   * - Partition views in the tile
+     - the views are written with the slew that the tile gives each partition
+       clock pin (28 ps at SS), but 3,530 pin checks in the tile still differ
+       from the netlist timed in place by more than 2 ps: 2 to 14 ps at SS on
+       the pins other than scan, the view reading a later clock edge, and up
+       to 36.8 ps on the scan pins, whose scan-in checks are scalars. The
+       top's own sign-off reads the views, so flat timing remains the check of
+       the boundary
+

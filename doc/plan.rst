@@ -218,12 +218,14 @@ without this step the gated registers and the spine registers stand 10 to 70 ps
 off the others at SS. The accumulator banks take a copy of their nearest leaf
 buffer, as the partition's SRAMs do. Each partition's clock pin is driven
 through two BUFx12f of its own, fed from the tree net at which the partition's
-mean port-register latency from its views (290.5 ps at SS, 175.0 ps at FF)
+mean port-register latency from its views (300.1 ps at SS, 178.1 ps at FF)
 brings its port registers to the arrival of its spine registers, at both
-corners. The first buffer stands beside that net's driver and the second
-halfway to the clock pin, because the wire to a partition runs up to 85 um. Hung
-on the tree net, three such wires moved every register 56 ps later at SS, and
-driven by one buffer, a wire gave 212 ps of slew at the clock pin.
+corners. The first buffer stands beside that net's driver, because the wire to
+a partition runs up to 150 um and, hung on the tree net, three such wires moved
+every register 56 ps later at SS. The second stands just outside the partition
+beside its clock pin, so that the pin sees the slew that the partition's views
+are written with (28 ps at SS, 16 ps at FF). Halfway along the wire it gave 43
+to 71 ps, and the views' arcs were off by up to 26 ps.
 
 Three rules keep the routed tree close to the one that was balanced. The tree
 builder cuts its wires with a buffer every 40 um, and a branch that is still
@@ -327,6 +329,12 @@ session of its own:
   of the integration notes). A database that misses nothing
   (setup, hold, spine slew, 56 ps of clock-pin slew at SS and 36 ps of
   port-register skew) passes through unchanged.
+- Threshold swap (``flow/spmv_tile/eco_swap.tcl``), last. The cells of the
+  setup paths that the last round leaves failing take their lower-threshold
+  twin in place. The twin has the same footprint and pins, so the routed wires
+  and their extraction stay valid and the swap is timed exactly, where a
+  further sizing pass routed again could lose what it gained (-1.5 ps became
+  -7.2 ps on ``tile_r9``).
 
 In each round only new and resized cells are legalized, every unchanged cell
 locked, and only the nets whose pins changed or moved, the nets of the cells

@@ -549,3 +549,13 @@ reports' own lines, the diagnosis and the fix.
      - 0 router, drc passes
      - SIGNOFF PASS spmv_tile (29 checks) and spmv_tile_eco (30 checks); 4,128.6 um2, 2,814 hold buffers; flat -7.4 / -0.7 ps; view check 3,534 differences, worst 31.3 ps
      - ``spmv_tile_csr_mend.rst``
+   * - 2026-12-28, ``b746ef9``, flow ``6fa3342``, build ``tile_r9``, views at the clock-pin slew, closure ECO with threshold swap
+     - tile
+     - sign-off of the closure variant and of the tile on the ECO partition (``--record``)
+     - +4.1 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0 router, drc passes
+     - SIGNOFF PASS spmv_tile (29 checks) and spmv_tile_eco (30 checks); 4,074.5 um2, 2,258 hold buffers; flat +4.1 / +6.1 ps; view check 3,530 differences, worst 36.8 ps; layout picture ``spmv_tile_r9.png``
+     - ``spmv_tile_reset_fall.rst``

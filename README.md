@@ -15,93 +15,84 @@ residue-error injection. The tile has 48 SRAM macros.
 
 **Release 1.0 is commit `da520c1`**, signed off with the release bars at both
 levels and for the late-change ECO at both levels (`runs/release_1.0.rst`). Its
-register port has a fault: a management reset that falls in the mgmt_clk cycle
-after `csr_req` is sampled lets the tile perform an access made of the master's
-pins after the reset fell (`runs/spmv_tile_csr_mend.rst`). This commit mends it
-in the RTL. The partition and its late-change ECO are not touched by the mend;
-rebuilt on this commit they give SIGNOFF PASS with the release bars. The tile is
-laid out again on the mended RTL (build `tile_r8`), and it and the tile on the
-ECO partition give SIGNOFF PASS with the release bars. Flat timing across both
-levels still fails by 7.4 ps at SS and 0.7 ps at FF, so this commit is no
-release.
+register port has a fault: a management reset that falls in the half cycle
+before the edge that samples `csr_req`, or in the cycle after it, lets the tile
+perform an access made of the pins that the master changed in its reset
+(`runs/spmv_tile_csr_mend.rst`, `runs/spmv_tile_reset_fall.rst`). This commit
+mends it in the RTL, writes the partition's timing views at the tile's
+clock-pin slew, and lays the tile out again as build `tile_r9` (flow
+`6fa3342`, layout below). The partition's database and its late-change ECO are
+not touched. Both tile sign-offs (`spmv_tile`, and `spmv_tile_eco` on the ECO partition) give SIGNOFF PASS with `--record`, and flat timing across both levels is clean at SS and FF. The view check still fails (below), and the tile has not yet been signed off with the release bars or in a clean-checkout `make signoff`, so this commit is no release.
+
+![tile_r9](runs/spmv_tile_r9.png)
 
 ## Targets
 
 Partition figures are from this commit's build, signed off with the release
-bars (`runs/spmv_tile_csr_mend.rst`); the partition and its ECO give the same
-sign-off figures as in release 1.0. Tile figures are from the sign-off of
-`tile_r8`'s closure variant (flow `f319287`) with `--record`, or release 1.0's
-where the row says so. Figures that rest on the
-typical-only SRAM views are estimates.
+bars (`runs/spmv_tile_reset_fall.rst`). Tile figures are from the sign-off of
+`tile_r9`'s closure variant with `--record`, or release 1.0's where the row says
+so. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; mended tile `tile_r8`: setup +0.4 ps at SS, hold +6.2 ps at FF; tile of release 1.0: setup +1.2 ps, hold +3.7 ps | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | met at both levels (mended tile by 0.4 ps) |
-| Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes on the partition | `spmv_tile_csr_mend.rst` | met |
-| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew within 44.4 ps at SS and FF on `tile_r8` (signoff `clocks` passes; 43.4 ps at most at FF in the flow's clock report) | `spmv_tile_csr_mend.rst` | met on the mended tile |
-| Register port delays | 2 ns | in the tile SDC; met on `tile_r8` (the register port's paths pass signoff `slack`) | `spmv_tile_csr_mend.rst` | met |
-| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% on `tile_r8` (`scripts/vt_share.py`) | own checks | met |
-| Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um (`scripts/check_tile_floorplan.py`); the floorplan is unchanged | own checks of the release run | met |
+| Core clock | 1.125 GHz (888 ps) | partition: setup +17.8 ps at SS, hold +6.3 ps at FF; tile `tile_r9`: setup +4.1 ps at SS, hold +6.1 ps at FF | `spmv_tile_reset_fall.rst` | met at both levels |
+| Uncertainty | setup 27 ps, hold 8 ps | in both levels' SDC; signoff `sdc` passes at both levels | `spmv_tile_reset_fall.rst` | met |
+| Fabric port delays | 356 ps | in the tile SDC against the mean clock arrival; port-register skew within 44.4 ps at SS and FF (signoff `clocks` passes on `tile_r9`) | `spmv_tile_reset_fall.rst` | met |
+| Register port delays | 2 ns | in the tile SDC; the register port's paths pass signoff `slack` on `tile_r9` | `spmv_tile_reset_fall.rst` | met |
+| SLVT share | at most 32% of cells | partition 13.1%, tile's own cells 0.0% on `tile_r9` (`scripts/vt_share.py`) | own checks | met |
+| Channels between partitions | at most 12 um | 11.928, 4.008 and 11.928 um (`scripts/check_tile_floorplan.py`); the floorplan is unchanged | own checks | met |
 | Partition starting utilization | 53% | 52.78% | `spmv_lane_place.rst` | met (within 1 point) |
 | Outlines at freeze | partition 11,614 um2, tile 76,681 um2 | 54.864 x 211.680 um and 276.912 um square | sign-off goals of both levels | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; `tile_r8` passes signoff `ir` (estimates, specified SRAM powers) | `spmv_tile_csr_mend.rst` | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.48%; `tile_r9` passes signoff `ir` (estimates, specified SRAM powers) | `spmv_tile_reset_fall.rst` | met |
 | Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.630 (10.09 a cycle on 16 multipliers, groups formed as drawn; 0.622 and 0.628 on two more seeds), estimate | `spmv_tile_rate.rst`, tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
-| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,627 top at synthesis on the mended RTL | `spmv_tile_csr_mend.rst` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); mended tile `tile_r8` SIGNOFF PASS (29 checks, `--record` run), and with the release bars (30 checks) | `spmv_tile_csr_mend.rst` | met |
-| Flat timing across both levels | clean at SS and FF | mended tile `tile_r8`: setup -7.4 ps at SS, hold -0.7 ps at FF, no pin over its slew limit; release 1.0: setup +4.3 ps, hold +3.7 ps | `spmv_tile_csr_mend.rst`, `release_1.0.rst` | open on the mended tile |
-| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition SIGNOFF PASS (30 checks with `--record`, 31 with the release bars), flat timing -7.4 ps at SS and -0.9 ps at FF | `spmv_lane_eco.rst`, `spmv_tile_csr_mend.rst` | partition met; tile open |
+| Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,436 top at synthesis | `spmv_tile_reset_fall.rst` | recorded; nothing padded or cut |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); tile `tile_r9` SIGNOFF PASS (29 checks, `--record` run) | `spmv_tile_reset_fall.rst` | met with `--record`; release bars not run on `tile_r9` |
+| Flat timing across both levels | clean at SS and FF | `tile_r9`: setup +4.1 ps at SS, hold +6.1 ps at FF, no pin over its slew limit, with the frozen and with the ECO partition | `spmv_tile_reset_fall.rst` | met |
+| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition SIGNOFF PASS (30 checks, `--record` run), flat timing +4.1 ps at SS and +6.1 ps at FF | `spmv_lane_eco.rst`, `spmv_tile_reset_fall.rst` | met with `--record` |
 
 ## Status
 
 - RTL: the partition is frozen at `0c6a29e`. The tile's register port
   (`rtl/tile/spmv_csr_port.sv`) takes the access words on the edge that samples
-  `csr_req` and holds them until the request ends. The tile bench (written from
-  `doc/interface.rst`) passes 16 of 16 items on the mended RTL, with coverage
-  and mutants passing, and fails `reset_mgmt` on the frozen RTL; the partition
-  bench passes, with 100% line and branch coverage. The partition's mutant score
-  by its own bench is 27 of 30; the three survivors are equivalent
+  `csr_req`, and takes neither a request nor its words on an edge after
+  `mgmt_rst_n` has fallen: it reads the management reset synchronizer's second
+  stage, which is cleared as the pin falls. The tile bench (written from
+  `doc/interface.rst`) passes 16 of 16 items on this RTL, the ECO bench too, and
+  `reset_mgmt` fails on the RTL of `e4c51bd` at points 26 to 35. The partition
+  bench passes with 100% line and branch coverage. The partition's mutant
+  score by its own bench is 27 of 30; the three survivors are equivalent
   (`runs/spmv_lane_mutants.rst`).
-- Partition: the partition flow has release 1.0's steps, and its database, its
-  late-change ECO and their sign-offs are release 1.0's. Their timing views
-  carry the OCV (`runs/spmv_lane_views.rst`). `spmv_lane` gives SIGNOFF PASS with
-  the release bars (29 checks) and `spmv_lane_eco` too (30 checks), after their
-  figures were recorded, since the tile bench's workload changed
-  (`runs/spmv_tile_rate.rst`).
-- Tile: laid out again from synthesis on the mended RTL and the partition of
-  release 1.0, as build `tile_r8`. Its clock stage keeps every tree net within
-  70 ps at its loads, so that the routed tree matches the one it balanced
-  (leaf buffer inputs 100.6 ps routed, against 312 ps in `tile_r7`). The
-  closure ECO feeds late port-register leaves again, buffers each partition
-  scan pin, and ends in six passes of a last round, the last four sizing
-  cells only. Sign-off of the closure variant with `--record` gives SIGNOFF PASS, 29
-  checks (setup +0.4 ps at SS, hold +6.2 ps at FF, cell area 4,128.6 um2,
-  285.6 mW as an estimate, wire 340,545 um, 2,814 hold buffers), and the tile on the ECO partition
-  gives SIGNOFF PASS, 30 checks. With the release bars they give SIGNOFF PASS
-  with 30 and 31 checks (`runs/spmv_tile_csr_mend.rst`).
-- `make handoff` writes the hand-off views from the ECO databases
-  (doc/integration.rst). On this commit's build it wrote 25 files, and the 10
-  hand-off SDC stand alone and time every pin as the project's SDC do (within
-  0.002 ps).
+- Partition: its database and its late-change ECO are release 1.0's. Their
+  timing views carry the OCV (`runs/spmv_lane_views.rst`) and are now written
+  with 28 ps of slew at `core_clk` at SS (16 ps at FF), the slew that the tile's
+  buffer beside each partition clock pin gives. `spmv_lane` gives SIGNOFF PASS
+  with the release bars (29 checks) and `spmv_lane_eco` too (30 checks) on this
+  commit.
+- Tile: laid out again from synthesis as build `tile_r9`. The closure ECO
+  (`make tile-eco`) is a timing round, six passes of a last round and a
+  threshold swap of the cells on paths still failing (14 cells from RVT to
+  LVT). Sign-off of the closure variant with `--record` gives SIGNOFF PASS, 29 checks (setup +4.1 ps at SS, hold +6.1 ps at FF, cell area 4,074.5 um2, 285.8 mW as an estimate, wire 338,260 um, 2,258 hold buffers), and the tile on the ECO partition gives SIGNOFF PASS, 30 checks (`runs/spmv_tile_reset_fall.rst`).
+- Own checks: flat timing across both levels passes on `tile_r9` (setup +4.1 ps
+  at SS, hold +6.1 ps at FF, with the frozen and the ECO partition). The view check fails (below).
+  Scan shift (9 chains at the tile, 8 in the partition), four-state, SLVT share, the tile floorplan and the partition's flat timing against its sign-off pass.
+- `make handoff` writes the hand-off views from the ECO databases (doc/integration.rst); it was not run on `tile_r9`.
 
 ### Open
 
-- The release is still release 1.0, whose register port has the fault.
-  The mended tile and the tile on the ECO partition give SIGNOFF PASS with
-  the release bars, but flat timing across both levels and the view check fail
-  (below), so the mended tile is not released. A clean-checkout release run
-  has not been made.
-- The view check fails: 3,534 pin checks over 2 ps on `tile_r8`, the worst
-  31.3 ps. The partition's views are written with an ideal clock edge,
-  while the tile's four partition clock pins see 43.5 to 70.6 ps of slew at SS,
-  which moves every arc by 5 to 26 ps at SS, following the pin's slew. Views
-  written with the tile's clock slew need a new partition build and tile
-  layout.
-- Flat timing on the mended tile fails (-7.4 ps at SS, -0.7 ps at FF), partly for the same
-  reason: the views read the partitions' outputs early.
-- The closure ECO's passes ran one after another from each pass's saved
-  database while their code landed; `make tile-eco` was not run again from the
-  start, so that it gives the same database is expected and not shown.
+- The release is still release 1.0, whose register port has the fault. The
+  tile of this commit gives SIGNOFF PASS with `--record` at both its
+  configurations and meets flat timing, but it has not been signed off with the
+  release bars, no clean-checkout `make signoff` was run, and `make handoff` was
+  not run on it.
+- The view check fails (`signoff/pending`, row `own-views`): 3,530 partition pin
+  checks differ by more than 2 ps from the netlist timed in place. With the
+  views at the tile's clock-pin slew, the pins other than scan differ by 2 to
+  14 ps at SS and 2 to 7 ps at FF (up to 31 ps on `tile_r8`), the view reading
+  later clock edges than the netlist, most at partitions 2 and 3. The scan pins
+  differ by up to 36.8 ps, because their scan-in checks are scalars and their
+  scan-out arcs leave out the partition's wire to the pin. The cause of the
+  first group is not yet found.
 - The closure ECO of release 1.0 (its clock round `flow/spmv_tile/eco_clock.tcl`,
   kept in the tree outside the build, and its timing round with the extra derate
   at the partitions' clock pins) runs at `da520c1`. The partition's
@@ -111,11 +102,17 @@ typical-only SRAM views are estimates.
   cells) and a typical corner only, so every path through a macro, the power and
   the IR drop are estimates.
 - Weaknesses: the ECO's repairs are timed without wires on the nets that they
-  make, and lost 20 to 70 ps of setup once routed; the slow inner clock net of
-  the dealer branch and the clock repeater chains remain; the ECO's detailed
-  routing reruns whole-die passes even for a few nets; the ECO rounds repeat
-  exactly only at 8 threads; `sts_row_done` of the partitions is unread at the
-  top and `csr_ack` is one AND gate after its register.
+  make, and lost 20 to 70 ps of setup once routed; the dealer's gated clock
+  branches are slow (51 register clock pins over 60 ps on the routed base of
+  `tile_r9`, and dealer group 3 clocked 118 ps after the mean), and partition
+  0's port registers stand 24 ps after its spine registers; the feed wires of
+  partitions 0 and 1 are long, so their clock pins read 31.5 and 29.3 ps at SS
+  against the views' 28 ps; the register port needs the master's pins held for
+  0.5 ns after `mgmt_rst_n` falls, which rests on this layout's 426 ps reset
+  path and is not held by a constraint; the ECO's detailed routing reruns
+  whole-die passes even for a few nets; the ECO rounds repeat exactly only at 8
+  threads; `sts_row_done` of the partitions is unread at the top and `csr_ack`
+  is one AND gate after its register.
 
 ## Layout of the repository
 
@@ -173,7 +170,7 @@ and ends with a line `ci: N passed, N failed`.
 | `make lane-cts lane-route lane-final lane-abstract` | partition clock tree, routing, GDS and abstract views |
 | `make tile-synth tile-floorplan tile-place` | top flow through placement, with the partition's abstract |
 | `make tile-cts tile-grt tile-route tile-final` | top clock tree, global and detailed routing, GDS with the partition merged |
-| `make tile-eco` | the closure ECO of the routed top, a timing round and six passes of a last round, each on its own extraction, in flow variant `closure` (the tile that sign-off reads) |
+| `make tile-eco` | the closure ECO of the routed top, a timing round and six passes of a last round, each on its own extraction, and a threshold swap of the cells on paths still failing, in flow variant `closure` (the tile that sign-off reads) |
 | `make eco-rtl lane-eco` | patched RTL and benches in `build/eco`, and the partition ECO in flow variant `eco` |
 | `make tile-lane-eco` | the closure tile through fill, final report and GDS with the ECO partition's views, in flow variant `eco` |
 | `make handoff` | hand-off views in `build/handoff` |
