@@ -291,7 +291,8 @@ what is left. Its cause was not found in this round, and the check stands in
 Not run
 -------
 
-The release bars were not run on ``tile_r9``, no clean-checkout ``make
-signoff`` was run, and ``make handoff`` was not run on this build. The 0.5 ns
+``make handoff`` wrote its 25 files on this build, and the 10 hand-off SDC
+stand alone. The release bars were not run on ``tile_r9`` before this record
+was written, nor a clean-checkout ``make signoff``. The 0.5 ns
 that the master must hold its pins after ``mgmt_rst_n`` falls is not held by a
 constraint.

@@ -76,15 +76,14 @@ so. Figures that rest on the typical-only SRAM views are estimates.
 - Own checks: flat timing across both levels passes on `tile_r9` (setup +4.1 ps
   at SS, hold +6.1 ps at FF, with the frozen and the ECO partition). The view check fails (below).
   Scan shift (9 chains at the tile, 8 in the partition), four-state, SLVT share, the tile floorplan and the partition's flat timing against its sign-off pass.
-- `make handoff` writes the hand-off views from the ECO databases (doc/integration.rst); it was not run on `tile_r9`.
+- `make handoff` writes the hand-off views from the ECO databases (doc/integration.rst). On `tile_r9` it wrote 25 files, and the 10 hand-off SDC stand alone.
 
 ### Open
 
 - The release is still release 1.0, whose register port has the fault. The
   tile of this commit gives SIGNOFF PASS with `--record` at both its
   configurations and meets flat timing, but it has not been signed off with the
-  release bars, no clean-checkout `make signoff` was run, and `make handoff` was
-  not run on it.
+  release bars and no clean-checkout `make signoff` has passed on it.
 - The view check fails (`signoff/pending`, row `own-views`): 3,530 partition pin
   checks differ by more than 2 ps from the netlist timed in place. With the
   views at the tile's clock-pin slew, the pins other than scan differ by 2 to
