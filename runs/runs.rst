@@ -559,3 +559,13 @@ reports' own lines, the diagnosis and the fix.
      - 0 router, drc passes
      - SIGNOFF PASS spmv_tile (29 checks) and spmv_tile_eco (30 checks); 4,074.5 um2, 2,258 hold buffers; flat +4.1 / +6.1 ps; view check 3,530 differences, worst 36.8 ps; layout picture ``spmv_tile_r9.png``
      - ``spmv_tile_reset_fall.rst``
+   * - 2026-12-28, ``ff016f5``, flow ``6fa3342``, build ``tile_r9``, clean-checkout ``make signoff SIGNOFF_FLAGS=--release``
+     - both levels and the ECO at both
+     - sign-off with the release bars and the own checks, every stage kept by its content key
+     - +4.1 (tile sign-off)
+     - 0
+     - +6.1 (tile sign-off)
+     - 0
+     - 0 router, drc passes
+     - SIGNOFF PASS spmv_lane (28 checks), spmv_tile (29), spmv_lane_eco (29), spmv_tile_eco (30), lock N/A in the clone; own checks pass but the view check (3,530 differences)
+     - ``spmv_tile_reset_fall.rst``

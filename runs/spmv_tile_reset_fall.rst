@@ -288,11 +288,27 @@ most where the pin's slew is lowest, so the clock slew alone does not explain
 what is left. Its cause was not found in this round, and the check stands in
 ``signoff/pending``.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=10`` ran in a fresh clone of
+``ff016f5`` whose ``build`` links to this build's folder, so every stage was
+kept by its content key and the run signed off and checked what the stages had
+built::
+
+   SIGNOFF PASS spmv_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spmv_tile: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS spmv_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spmv_tile_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+``lock`` had nothing to compare in the clone, which has no locked copy beside
+it; it passed in the checkout's own bench runs. Every own check passed but the
+view check (``view_check: 3530 pin checks differ by more than 2.0 ps``), so the run ended in a failure of the own checks.
+
 Not run
 -------
 
 ``make handoff`` wrote its 25 files on this build, and the 10 hand-off SDC
-stand alone. The release bars were not run on ``tile_r9`` before this record
-was written, nor a clean-checkout ``make signoff``. The 0.5 ns
+stand alone. The 0.5 ns
 that the master must hold its pins after ``mgmt_rst_n`` falls is not held by a
 constraint.

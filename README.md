@@ -22,7 +22,12 @@ perform an access made of the pins that the master changed in its reset
 mends it in the RTL, writes the partition's timing views at the tile's
 clock-pin slew, and lays the tile out again as build `tile_r9` (flow
 `6fa3342`, layout below). The partition's database and its late-change ECO are
-not touched. Both tile sign-offs (`spmv_tile`, and `spmv_tile_eco` on the ECO partition) give SIGNOFF PASS with `--record`, and flat timing across both levels is clean at SS and FF. The view check still fails (below), and the tile has not yet been signed off with the release bars or in a clean-checkout `make signoff`, so this commit is no release.
+not touched. From a clean checkout, `make signoff SIGNOFF_FLAGS=--release` on
+`ff016f5`, with its stages kept by their content keys, gives SIGNOFF PASS with
+the release bars for all four: `spmv_lane`, `spmv_tile`, `spmv_lane_eco` and
+`spmv_tile_eco` (on the ECO partition). Flat timing across both levels is clean
+at SS and FF. The project's own view check fails (below), so `make signoff` ends
+in a failure of the own checks, and this commit is not tagged as a release.
 
 ![tile_r9](runs/spmv_tile_r9.png)
 
@@ -47,9 +52,9 @@ so. Figures that rest on the typical-only SRAM views are estimates.
 | Sustained rate | 0.5 nonzeros per cycle per multiplier | 0.630 (10.09 a cycle on 16 multipliers, groups formed as drawn; 0.622 and 0.628 on two more seeds), estimate | `spmv_tile_rate.rst`, tile bench `test=workload` | met |
 | Partition latency | at most 12 cycles | 10 cycles | partition bench `test=latency` | met |
 | Cells | about 24,000 per partition, 16,000 top | 16,331 per partition at synthesis (19,573 routed), 20,436 top at synthesis | `spmv_tile_reset_fall.rst` | recorded; nothing padded or cut |
-| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); tile `tile_r9` SIGNOFF PASS (29 checks, `--record` run) | `spmv_tile_reset_fall.rst` | met with `--record`; release bars not run on `tile_r9` |
+| Sign-off of both levels | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); tile `tile_r9` SIGNOFF PASS with the release bars (29 checks) and with `--record` (29 checks) | `spmv_tile_reset_fall.rst` | met |
 | Flat timing across both levels | clean at SS and FF | `tile_r9`: setup +4.1 ps at SS, hold +6.1 ps at FF, no pin over its slew limit, with the frozen and with the ECO partition | `spmv_tile_reset_fall.rst` | met |
-| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition SIGNOFF PASS (30 checks, `--record` run), flat timing +4.1 ps at SS and +6.1 ps at FF | `spmv_lane_eco.rst`, `spmv_tile_reset_fall.rst` | met with `--record` |
+| Late change (ECO) | signed off with outline and pins kept | partition ECO SIGNOFF PASS with the release bars (30 checks), setup +15.0 ps at SS, hold +6.2 ps at FF, pins, outline and placement unchanged, equivalent to the patched RTL; tile on the ECO partition SIGNOFF PASS with the release bars (30 checks), flat timing +4.1 ps at SS and +6.1 ps at FF | `spmv_lane_eco.rst`, `spmv_tile_reset_fall.rst` | met |
 
 ## Status
 
@@ -72,18 +77,23 @@ so. Figures that rest on the typical-only SRAM views are estimates.
 - Tile: laid out again from synthesis as build `tile_r9`. The closure ECO
   (`make tile-eco`) is a timing round, six passes of a last round and a
   threshold swap of the cells on paths still failing (14 cells from RVT to
-  LVT). Sign-off of the closure variant with `--record` gives SIGNOFF PASS, 29 checks (setup +4.1 ps at SS, hold +6.1 ps at FF, cell area 4,074.5 um2, 285.8 mW as an estimate, wire 338,260 um, 2,258 hold buffers), and the tile on the ECO partition gives SIGNOFF PASS, 30 checks (`runs/spmv_tile_reset_fall.rst`).
+  LVT). Sign-off of the closure variant with `--record` gives SIGNOFF PASS, 29
+  checks (setup +4.1 ps at SS, hold +6.1 ps at FF, cell area 4,074.5 um2, 285.8
+  mW as an estimate, wire 338,260 um, 2,258 hold buffers), and the tile on the
+  ECO partition gives SIGNOFF PASS, 30 checks (`runs/spmv_tile_reset_fall.rst`).
 - Own checks: flat timing across both levels passes on `tile_r9` (setup +4.1 ps
   at SS, hold +6.1 ps at FF, with the frozen and the ECO partition). The view check fails (below).
-  Scan shift (9 chains at the tile, 8 in the partition), four-state, SLVT share, the tile floorplan and the partition's flat timing against its sign-off pass.
-- `make handoff` writes the hand-off views from the ECO databases (doc/integration.rst). On `tile_r9` it wrote 25 files, and the 10 hand-off SDC stand alone.
+  Scan shift (9 chains at the tile, 8 in the partition), four-state, SLVT share,
+  the tile floorplan and the partition's flat timing against its sign-off pass.
+- `make handoff` writes the hand-off views from the ECO databases
+  (doc/integration.rst). On `tile_r9` it wrote 25 files, and the 10 hand-off SDC
+  stand alone.
 
 ### Open
 
-- The release is still release 1.0, whose register port has the fault. The
-  tile of this commit gives SIGNOFF PASS with `--record` at both its
-  configurations and meets flat timing, but it has not been signed off with the
-  release bars and no clean-checkout `make signoff` has passed on it.
+- The last tagged release is still release 1.0, whose register port has the
+  fault. This commit's four sign-offs pass with the release bars from a clean
+  checkout and flat timing is clean, but the view check fails.
 - The view check fails (`signoff/pending`, row `own-views`): 3,530 partition pin
   checks differ by more than 2 ps from the netlist timed in place. With the
   views at the tile's clock-pin slew, the pins other than scan differ by 2 to
