@@ -328,13 +328,13 @@ The port is a four-phase request/acknowledge handshake on ``mgmt_clk``.
 3. The master lowers ``csr_req``, and the tile then lowers ``csr_ack``.
 4. The master raises the next request only after ``csr_ack`` is 0.
 
-While ``mgmt_rst_n`` is low the master may lower ``csr_req`` and change its other
-pins at any time. The access in progress is then performed as it was made, or not
-at all. The front end takes ``csr_write``, ``csr_addr`` and ``csr_wdata`` on the
-edge that samples ``csr_req``, and takes neither a request nor these words on a
-rising mgmt_clk edge that comes after ``mgmt_rst_n`` has fallen. A fall less than
-0.5 ns ahead of an edge may be seen only at the next edge, so a master must keep
-its pins for 0.5 ns after ``mgmt_rst_n`` falls.
+The master keeps every pin, ``csr_req`` included, for 0.5 ns after
+``mgmt_rst_n`` falls. From then until ``mgmt_rst_n`` rises it may lower
+``csr_req`` and change its other pins at any time. The access in progress is then
+performed as it was made, or not at all. The front end takes ``csr_write``,
+``csr_addr`` and ``csr_wdata`` on the edge that samples ``csr_req``, and takes
+neither a request nor these words on a rising mgmt_clk edge 0.5 ns or more after
+``mgmt_rst_n`` falls.
 
 The request crosses to ``core_clk`` through a synchronizer and the acknowledge
 crosses back through another. The read data is held on ``core_clk`` while the

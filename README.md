@@ -60,9 +60,9 @@ so. Figures that rest on the typical-only SRAM views are estimates.
 
 - RTL: the partition is frozen at `0c6a29e`. The tile's register port
   (`rtl/tile/spmv_csr_port.sv`) takes the access words on the edge that samples
-  `csr_req`, and takes neither a request nor its words on an edge after
-  `mgmt_rst_n` has fallen: it reads the management reset synchronizer's second
-  stage, which is cleared as the pin falls. The tile bench (written from
+  `csr_req`, and takes neither a request nor its words on an edge 0.5 ns or
+  more after `mgmt_rst_n` falls: it reads the management reset synchronizer's
+  second stage, which is cleared as the pin falls. The tile bench (written from
   `doc/interface.rst`) passes 16 of 16 items on this RTL, the ECO bench too, and
   `reset_mgmt` fails on the RTL of `e4c51bd` at points 26 to 35. The partition
   bench passes with 100% line and branch coverage. The partition's mutant
